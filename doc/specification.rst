@@ -1,0 +1,836 @@
+===========================================
+Hubnerite-RCE receive context engine
+===========================================
+
+Hubnerite-RCE is the shared receive context engine of one 400G NIC port. For every incoming packet
+header it checks the sequence number against its connection's receive window, matches accepted
+headers against receives posted by software, and gives one result per header at a fixed latency. It
+tracks 8,192 connections and 64 contexts, takes one header per cycle (900 Mpps at 900 MHz) and is
+built in ASAP7 as eight hardened slices (``rce_slice``) on a spine (``rce_top``).
+
+Port behaviour, registers and ordering rules are given in the interface document. RTL freeze has
+not been declared.
+
+Data flow
+=========
+
+Headers enter at the west edge. The spine registers each header, checks its parity, looks up its
+context and sends it east along a chain of four header stations, one per slice column. Each station
+drives the header ports of the south and north slice of its column. The slice named by the context
+table runs the duplicate filter and the match search and drives its result into the merge station of
+its column. The merge stations form a second chain beside the first, so every result passes the same
+number of stations whichever slice produced it. Latency is therefore the same for every slice,
+results leave in header order and two results never meet in one merge station.
+
+A header sampled at clock edge *e* is in the west input register during cycle 0 (the cycle after
+edge *e*) and its result is in the east output register during cycle 13.
+
+.. list-table:: Pipeline of a header sent to column *c* (c = 0 to 3)
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - cycle
+     - stage
+     - place
+   * - 0
+     - west input register (``hdr_*`` ports)
+     - spine, west end
+   * - 1
+     - parity check, context lookup, route register
+     - spine, west end
+   * - 2 + c
+     - header station of column c
+     - spine, column centre
+   * - 3 + c
+     - slice input port register, peer-table address
+     - slice, spine edge
+   * - 4 + c
+     - peer-table read and bank multiplexer, read register
+     - slice, peer macros
+   * - 5 + c
+     - duplicate filter, window update and match search side by side, filter register
+     - slice
+   * - 6 + c
+     - winner register and clear, descriptor address, overflow handle taken
+     - slice
+   * - 7 + c
+     - descriptor read register
+     - slice
+   * - 8 + c
+     - slice output port register
+     - slice, spine edge
+   * - 9 + c to 12
+     - merge stations c to 3
+     - spine
+   * - 13
+     - east output register (``res_*`` ports)
+     - spine, east end
+
+The latency of 13 cycles is one below the limit of 14. The spare cycle is kept for a spine stage
+that placement may show to be needed, and every slice would take it equally.
+
+A header whose parity fails, whose context is disabled or whose connection belongs to another slice
+still travels through the slice named by the context table, marked to pass (slice ops 5 to 7), so
+that its result keeps the fixed latency. It changes no state there.
+
+Commands (posted receives, returned buffers and flushes) enter at the west edge, are routed by the
+context table and travel east with the headers. Their path from the ``cmd`` ports to a slice's
+command port is exactly one cycle longer than the header path, which gives the ordering rule of the
+interface document: a command accepted at edge *e* is seen by every header sampled at edge *e* + 1 or
+later and by no header sampled earlier.
+
+An AXI4-Lite access to a peer entry becomes a configuration op. The ingress withholds header credits
+until an input cycle arrives without a header, sends the op east in that slot, and takes its result
+off the result chain at the east end.
+
+Formats
+=======
+
+Bit positions are those of ``rtl/rce_pkg.sv``.
+
+.. list-table:: Header, 128 bits (``hdr_data``)
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - field
+     - bits
+     - use
+   * - conn
+     - 12:0
+     - connection index. Bits 12:10 name the slice, bits 2:0 the peer bank, bits 9:3 the word.
+   * - seq
+     - 36:13
+     - sequence number
+   * - tag
+     - 60:37
+     - match tag
+   * - ctx
+     - 66:61
+     - destination context
+   * - opcode
+     - 71:67
+     - packet opcode, copied to the result
+   * - length
+     - 85:72
+     - packet length, copied to the result
+   * - message
+     - 119:86
+     - message data, read only by the parity check
+   * - parity
+     - 127:120
+     - bit *i* is the even parity of bits 16\ *i* + 15 to 16\ *i* of ``{8'b0, hdr_data[119:0]}``
+
+.. list-table:: Command, 96 bits (``cmd_data``)
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - field
+     - bits
+     - use
+   * - opcode
+     - 1:0
+     - 0 NOP, 1 POST, 2 RETURN, 3 FLUSH
+   * - ctx
+     - 7:2
+     - context, which selects the slice through the context table
+   * - tag (POST)
+     - 31:8
+     - tag of the posted receive
+   * - mask (POST)
+     - 55:32
+     - ignore mask, a 1 ignores that tag bit
+   * - descriptor (POST)
+     - 95:56
+     - buffer descriptor returned on a match
+   * - handle (RETURN)
+     - 23:8
+     - overflow handle given back to the free list. Bits 95:24 are not used.
+   * - all (FLUSH)
+     - 8
+     - 1 flushes every context, 0 only ctx. Bits 95:9 are not used.
+
+.. list-table:: Result, 112 bits (``res_data``)
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - field
+     - bits
+     - use
+   * - status
+     - 3:0
+     - status code (table below)
+   * - ctx
+     - 9:4
+     - header's ctx
+   * - conn
+     - 22:10
+     - header's conn
+   * - seq
+     - 46:23
+     - header's seq
+   * - opcode
+     - 51:47
+     - header's opcode
+   * - length
+     - 65:52
+     - header's length
+   * - buffer
+     - 111:66
+     - MATCHED: ``{posting ctx (6), descriptor (40)}``. UNEXPECTED: ``{6'b0, header tag (24),
+       handle (16)}``. Zero for every other status.
+
+``res_data`` is zero in every cycle in which ``res_valid`` is low.
+
+.. list-table:: Peer entry, 64 bits (one word of a peer macro)
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - field
+     - bits
+     - use
+   * - window
+     - 31:0
+     - received window. Bit *d* is sequence base + *d*.
+   * - base
+     - 55:32
+     - expected sequence number
+   * - count
+     - 62:56
+     - duplicate count, saturating at 127
+   * - open
+     - 63
+     - connection open
+
+Inside the engine a slice receives ``hdr_op[2:0]`` and ``hdr_data[85:0]``, which is header bits 85:0.
+For a configuration op the seq field carries the base of an OPEN and tag bit 0 carries the op's
+epoch. The op result (status 10, OP_DONE) never reaches ``res_*``. It carries the op's ctx (0) in
+bits 9:4, conn in bits 22:10, the epoch in bit 23 and the entry after the op in bits 111:48.
+
+.. list-table:: Slice ops (``hdr_op``)
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - code
+     - op
+     - effect in the slice
+   * - 0
+     - HEADER
+     - filter, match and free list as described below
+   * - 1
+     - OPEN
+     - open = 1, base = op's seq field, window = 0, count = 0
+   * - 2
+     - CLOSE
+     - open = 0, other fields kept
+   * - 3
+     - CLEAR_COUNT
+     - count = 0
+   * - 4
+     - READ
+     - no change
+   * - 5, 6, 7
+     - PASS_NO_CONTEXT, PASS_MISROUTED, PASS_HEADER_ERROR
+     - no change, the result carries that status
+
+Checks and status
+=================
+
+The spine checks each header in this order and the first failing check sets the status: parity
+(HEADER_ERROR), context enable (NO_CONTEXT), then conn bits 12:10 against the context's slice field
+(MISROUTED). The slice then checks the open flag (CLOSED) and runs the duplicate filter (DUPLICATE,
+OUT_OF_WINDOW). A header that passes all of these is accepted and gets MATCHED, UNEXPECTED or
+NO_BUFFER.
+
+.. list-table:: Status codes
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - code
+     - status
+     - state changed
+   * - 1
+     - MATCHED
+     - window committed, winning receive removed
+   * - 2
+     - UNEXPECTED
+     - window committed, one overflow handle popped
+   * - 3
+     - NO_BUFFER
+     - none
+   * - 4
+     - DUPLICATE
+     - count incremented (saturating)
+   * - 5
+     - OUT_OF_WINDOW
+     - none
+   * - 6
+     - CLOSED
+     - none
+   * - 7
+     - NO_CONTEXT
+     - none
+   * - 8
+     - MISROUTED
+     - none
+   * - 9
+     - HEADER_ERROR
+     - none
+   * - 10
+     - OP_DONE
+     - internal result of a configuration op
+
+Duplicate filter
+================
+
+With base *B* and window *W* of the header's connection, a header with sequence number *P* gives the
+distance *d* = (*P* − *B*) mod 2\ :sup:`24`.
+
+* *d* ≥ 2\ :sup:`23`: DUPLICATE (behind the base).
+* *d* < 32 and *W*\ [*d*] = 1: DUPLICATE.
+* 32 ≤ *d* < 2\ :sup:`23`: OUT_OF_WINDOW.
+* *d* < 32 and *W*\ [*d*] = 0: accepted.
+
+For an accepted header the new window is *W* with bit *d* set. The base then advances by *n*, the
+number of consecutive ones from bit 0 of the new window, and the window shifts right by *n* with
+zeros entering at bit 31. A full window (*n* = 32) moves the base by 32 and leaves the window empty.
+
+The update is committed only if the header is MATCHED or UNEXPECTED. A header that finds neither a
+receive nor a free handle is NO_BUFFER and leaves the entry as it was, so the sender's
+retransmission is accepted later. A DUPLICATE increments the count and never reaches the match array,
+so it consumes neither a receive nor a handle. OUT_OF_WINDOW and CLOSED change nothing.
+
+Peer loop
+---------
+
+The filter register at the end of stage 5 + c is written into the peer macro one cycle later. A
+header on the same connection one cycle behind takes the filter register directly. Headers two and
+three cycles behind read the macro before the write landed (a read in the cycle of a write to the
+same word returns the old word), so two older updates are kept in forwarding registers. The youngest
+matching update wins. The forwarding selects are compared one stage early, so the loop holds only
+the update logic and a registered select. The commit condition comes from the match search and the
+free-list count, which start from registers outside the loop, and adds one multiplexer at its end.
+Configuration ops are read-modify-write operations in the same stage with field masks, so they are
+ordered with the headers around them and never roll back a window that headers have moved.
+
+Match array
+===========
+
+Each slice holds ``MATCH_DEPTH`` (36) posted receives in flops. An entry holds valid, ctx (6), tag
+(24) and ignore mask (24). It matches a header when it is valid, its ctx equals the header's and
+``((entry.tag ^ header.tag) & ~entry.mask) == 0``. The search compares every entry at once and an age
+matrix selects the oldest matching entry. This is the masked associative search with priority readout
+of Verenik, Girel, Seitkulov and Tatur, *Simulation Model of Vector Processor Solving the Problem of
+Path Finding in Graph* (sections on the graphodynamic machine model and on the instruction set), with
+two differences: a mask bit here ignores a tag bit rather than selecting it, and priority goes to the
+oldest entry rather than to a fixed position.
+
+The search runs in stage 5 + c beside the filter, since it needs no peer data, and only accepted
+headers consume a receive. The winner is registered and cleared in stage 6 + c. The next header's
+search already leaves out an entry whose clear is pending, so a receive consumed by one header never
+matches the next one, on any connection (the second one-cycle loop: registered clear, valid mask,
+search, winner register). Entry *i* owns descriptor word *i* of the descriptor macro, and a cleared
+entry is not reallocated until its descriptor has been read, because a write and a read of one word
+in one cycle are not defined.
+
+Matching follows the order in which accepted headers reach the slice. The order of messages on one
+connection is set by the fabric and the sender.
+
+Free list
+=========
+
+Each slice keeps 256 overflow handles of 16 bits as a FIFO, four handles to a 64-bit word of a 64x64
+macro. Returned handles are pushed and an accepted header without a match pops one (UNEXPECTED). The
+head word and the partly filled tail word are held in flops. The macro is written only with whole
+words and read only at words written at least one cycle earlier, and the tail register feeds the
+head directly while the list is short, so a pop never finds the list empty while it holds a handle.
+Handles for headers still in stages 5 and 6 are counted as reserved. A return to a full list is
+dropped, pulses ``ret_drop`` and is counted. The list is empty after a core reset, so software must
+return handles before unexpected messages can be accepted.
+
+Commands
+========
+
+A RETURN is routed by the slice field of its context, even when the context is disabled, and is
+taken by the slice at once. A POST is routed the same way, needs the context to be enabled, and
+enters the slice's two-entry command queue, from which it is inserted into a free match entry. The
+spine keeps a credit count for each slice, starting at ``MATCH_DEPTH`` + 2 = 38 (the array and the
+queue), and decrements it for every POST it sends. The slice returns credits on ``cmd_credit`` (up to
+38 in one cycle, six bits) for every entry consumed by a match and every entry or queued post removed
+by a FLUSH. A POST for a slice with no credit, or for a disabled context, is dropped and counted, so
+the command stream never stalls and returns never wait behind posts. A FLUSH is sent to every slice
+and removes the receives of its context (or of every context) from the match arrays and the command
+queues. A NOP is accepted and dropped.
+
+The command skid buffer holds two commands and ``cmd_ready`` comes from a register.
+
+Configuration ops
+=================
+
+A peer access from the AXI side is carried as an op with a connection, a base (OPEN only) and an
+epoch bit. The ingress holds it until an input cycle without a header, withholding credits meanwhile
+(see the interface document for the credit rules and the worst-case response time), and injects it
+in that slot with ``hdr_op`` set. The op reaches the slice named by conn bits 12:10 and acts in the
+filter stage. Its OP_DONE result is taken off at the east end, and the AXI side answers the access
+with the entry as it is after the op. The epoch bit flips at every AXI reset and a result whose
+epoch differs from the current one is dropped.
+
+Size plan
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - level
+     - estimate (cells)
+     - ceiling in the limits
+     - SLVT share
+   * - ``rce_slice``
+     - 24,000
+     - 48,000
+     - 25% at most
+   * - spine (``rce_top`` own cells)
+     - 12,000
+     - 24,000
+     - 25% at most
+   * - all levels
+     - 204,000
+     -
+     -
+
+The match array depth moves the slice size most. The first synthesis gave 12,058 slice cells at a
+depth of 32 and 13,786 at 36, well under the estimate of 24,000 at every depth in the accepted range
+of 24 to 36, so the depth is set to 36, the nearest. Throughput does not depend on it. Entries 32 to
+35 keep their descriptors in flops beside the 32-word macro.
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 34 12 12 42
+
+   * - macro (size)
+     - per slice
+     - total
+     - use
+   * - fakeregfile_128x64 (8.36 x 33.6 um)
+     - 8
+     - 64
+     - peer table, one bank of 128 connections each
+   * - fakeregfile_32x46 (6.08 x 16.8 um)
+     - 1
+     - 8
+     - matched descriptors
+   * - fakeregfile_64x64 (8.36 x 28.0 um)
+     - 1
+     - 8
+     - overflow free list
+
+Every macro sits behind a wrapper (``rce_ram_peer``, ``rce_ram_desc``, ``rce_ram_free``) with a model
+written to the LEF's pins. The Liberty views are typical only. They take a 10% derate, and every
+figure below that rests on them (macro timing, macro hold, macro power) is an estimate.
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 14 26
+
+   * - clock
+     - source
+     - period
+     - insertion limit
+   * - ``clk``
+     - port
+     - 1.111 ns
+     - 595 ps to any core flop
+   * - ``clk_axi``
+     - clock gate on ``clk``, enabled every other cycle by a toggle register
+     - 2.222 ns
+     - 714 ps
+   * - ``axi_clk``
+     - output port, forwarded ``clk_axi``
+     - 2.222 ns
+     -
+
+``clk_axi`` is declared as a generated clock, divided by two, on the gate output. It is forwarded on
+``axi_clk``, which clocks the AXI master, so the AXI budgets (1.2 ns in and out) count from that pin
+and the divider's phase needs no agreement with the outside. Paths between ``clk`` and ``clk_axi``
+are ordinary synchronous paths of one ``clk`` period. A signal from ``clk`` to ``clk_axi`` is held
+until the AXI side has taken it, because a one-cycle pulse can fall between two ``clk_axi`` edges.
+
+In the functional mode ``clk_axi`` never runs faster than 450 MHz. During a joint reset the toggle
+is held in reset and the gate stays closed, so no ``clk_axi`` edge occurs. After the toggle is
+released the AXI-domain reset is held for four more ``clk_axi`` edges (eight ``clk`` cycles), so the
+AXI registers are reset by a running clock at its timed rate.
+
+Resets
+======
+
+``rst_n`` (core) and ``axi_rst_n`` (AXI domain) are asynchronous, active low, and are synchronized in
+the ``clk`` domain by two-flop synchronizers (``rce_reset_sync``). Every flop resets synchronously,
+since the ASAP7 scan flops have no reset pin. Every clock gate's enable therefore includes its
+domain's reset, so that gated registers see an edge while their reset is asserted. The slices
+receive a registered copy of the synchronized core reset.
+
+A core reset alone clears the pipeline, the match arrays, command queues and free lists, the spine's
+credit counts (back to 38 per slice) and owed header credits, and the clk-domain counters. It drops
+``hdr_online`` and ``cmd_ready`` and then runs initialization, which clears the 128 words of every
+peer bank in 128 cycles (every connection closed). The AXI side answers a peer op cut off by the
+reset with SLVERR. The context table, CONTROL, the epoch and ``clk_axi`` keep running.
+
+An AXI reset alone disables every context (the slice fields are kept), clears CONTROL and the
+SLVERR counter, flips the epoch, flushes every posted receive in every slice and holds the AXI ready
+signals and ``cmd_ready`` low. After it ends, the AXI ready signals stay low until any op
+outstanding at the reset has returned and been discarded, or a core reset has cleared it. The core
+pipeline keeps running and headers get NO_CONTEXT until software enables their context again.
+
+A joint reset does both, also clears the context slice fields and resets the divider toggle, and
+ends with the AXI-domain reset stretched as described under clocking.
+
+The minimum lengths in the interface document (eight ``clk`` cycles for each reset port) are
+derived as follows. The synchronizer takes two edges to assert, and its release may take one edge
+more when the input changes close to an edge. One more edge carries the registered reset into the
+slices. The remaining cycles give at least four ``clk`` edges, which are two ``clk_axi`` edges
+whatever the divider's phase, so the AXI side always sees a core reset (and completes an outstanding
+op with SLVERR) and the AXI registers always see their own reset. Every flop needs only one edge with
+its reset asserted, because the clock gates open during reset.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - mode
+     - description
+   * - ``func``
+     - functional, ``scan_en`` = 0, ``clk`` at 1.111 ns
+   * - ``shift``
+     - scan shift, ``scan_en`` = 1, ``clk`` at 10 ns. Every clock gate takes ``scan_en`` as its test
+       enable, so ``clk_axi`` follows ``clk`` and every chain shifts on every edge.
+
+Floorplan
+=========
+
+The die is four slice columns wide. The south slices are placed R0 and the north slices MX, so
+every slice has its ports and clock pin on its spine edge. Channels between columns are at most
+12 um wide and hold only wires and repeaters.
+
+Slice (R0 instance). The routed slice is held to 52% utilization, counting cells, taps and macros
+over the core. About 3,200 um² of synthesized cells grow by about 15% through scan, the clock tree
+and repair to about 3,680 um². With 2,583 um² of macros the slice holds about 6,260 um², which at 52%
+needs a core of about 12,050 um². The core is about 114 x 107 um (12,200 um²), fixed after the first
+placement. The eight peer macros stand in one row along the edge away from the spine as four facing
+pairs, each pair sharing a pin channel. The descriptor and free-list macros stand at the east edge
+near the result ports with their pins facing west. The header and command registers sit at the
+north-west, the filter above the peer row, the match array in the middle and the result stage at the
+north-east. Macro pins are on the left edge on M4.
+
+Slice pins face the spine. ``hdr_valid``, ``hdr_op``, ``hdr_data``, ``cmd_valid`` and ``cmd_data``
+are in the west half of that edge, ``res_valid``, ``res_data``, ``cmd_credit`` and ``ret_drop`` in
+the east half, ``clk`` at the centre, and ``rst_n``, ``ready`` and ``scan_*`` beside it. The 319 pins
+fit the 114 um edge on M4 and M5.
+
+Top. From south to north the die holds the south slice row, the spine and the north slice row. The
+spine is about 24 um tall for the header, command and result chains (about 130, 100 and 113 bits).
+The die is near 500 x 246 um: four slices of 114 um, three channels of 12 um and the edge margins
+across, two slices of 107 um, the spine and the margins up. The west end of the spine holds the
+ingress and the context table, the east end the egress and counters, and the stations sit at the
+column centres.
+
+.. list-table:: Top pin edges
+   :header-rows: 1
+   :widths: 15 85
+
+   * - edge
+     - ports
+   * - west
+     - ``hdr_*`` (including ``hdr_credit`` and ``hdr_online``), ``cmd_*``
+   * - east
+     - ``res_*``
+   * - south
+     - ``clk`` at the centre with ``rst_n``, ``axi_rst_n`` and ``scan_*`` beside it. ``axi_*`` and
+       ``axi_clk`` under the column-0 south slice, with their wires running north to the spine on M7
+       over that slice.
+
+The AXI port needs 122 pins, which would fill 98% of the M5 slots under a 12 um channel, so it is
+spread under the column-0 south slice.
+
+Clock tree
+==========
+
+A scripted H-tree carries ``clk`` from the south pin up the centre channel on M7 to the spine
+centre, then on M6 to the quarter points and the column centres, and on short M7 legs to each
+slice's clock pin. The eight tap arrivals lie within 20 ps. The spine registers hang on local trees
+from the column nodes, balanced to the slice port registers.
+
+.. list-table:: Insertion budget
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - part
+     - budget
+     - limit
+   * - H-tree, south pin to slice clock pin
+     - 280 ps
+     -
+   * - slice tree, clock pin to flop
+     - 260 ps
+     -
+   * - total to a core flop
+     - 540 ps
+     - 595 ps
+   * - through the divider gate to a ``clk_axi`` flop
+     - about 640 ps
+     - 714 ps
+
+Flat skew across all core flops is 100 ps or less. The west input, route and east output registers
+are clocked at the mean arrival of the tree, and the port budgets count from that arrival, so the
+insertion delay cancels at the ports.
+
+Macro clock pins are taken from a point of the slice tree ahead of the registers, so the macro clock
+arrives at least 30 ps early at the fast corner (about 60 ps at the slow corner). The typical-only
+macro views ask for 50 ps of input hold at every corner (an estimate), which the advance meets with
+the register's clock-to-output delay rather than with buffers. Read data gains the same time, and
+the address and write paths have the slack to give it. Registers that drive a macro pin directly
+are not LVT or SLVT.
+
+Power
+=====
+
+M8 and M9 carry a mesh over the whole die, fed at bumps on a 40 um pitch for each rail, each bump
+modelled over its pad area on the M9 straps. Slices use M1 and M2 rails with straps up to M6, and
+their supply pins are on M6. The top joins them through M7.
+
+The static IR-drop limit of 3% is shared between the levels because their drops add: 0.5% inside a
+slice and 2.5% at the top. Macros are counted at 1.2 mW for each 128x64 and 1.0 mW for each smaller
+one (estimates, since the macro views have no power data), which is 11.6 mW per slice and 92.8 mW
+for the die. A slice's peer row (114 x 33.6 um, 9.6 mW) draws about 2.5 W/mm² from the macros
+alone, at the north and south edges of the die, so rows of bumps are placed over the peer strips.
+
+Test
+====
+
+Every flop is on a scan chain. A slice has four chains of about 1,100 flops. At the top each of the
+16 chains passes a spine segment and two chains of one slice. The ASAP7 scan flop has only an
+inverted output, so chains invert and the shift simulation allows for that. Clock gating is used
+throughout. Register groups with a load enable are gated by ICGx1 cells, and every gate takes
+``scan_en`` as its test enable.
+
+Timing budgets
+==============
+
+Top ports follow the requirements, counted from the mean clock arrival at the port registers.
+
+.. list-table:: Top port budgets (``func``)
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - ports
+     - delay
+     - reference
+   * - ``hdr_*`` inputs
+     - 450 ps input
+     - ``clk``
+   * - ``cmd_*`` inputs
+     - 555 ps input
+     - ``clk``
+   * - ``res_*`` outputs
+     - 500 ps output
+     - ``clk``
+   * - ``axi_*``
+     - 1.2 ns input and output
+     - ``axi_clk``
+   * - ``scan_*``, and every port in ``shift``
+     - 40% of the period
+     - ``clk``
+
+Setup uncertainty is 33 ps, hold uncertainty 8 ps and OCV 5%. Placed timing at the slow corner must
+be within about 5% of the period before routing starts.
+
+Slice port budgets
+------------------
+
+The slice ports are driven by a header or command station and read by a merge station of the spine.
+The budgets are derived from that path: one station register, its output buffer and the channel wire
+to the slice pin, and the slice's input register (the output path is the mirror image). All figures
+are estimates at the slow corner for setup and the fast corner for hold, and will be rebudgeted once
+from flat timing.
+
+.. list-table:: Station to slice input register, setup (SS)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - element
+     - ps
+   * - station register, clock to output
+     - 80
+   * - output buffer and channel wire to the slice pin (up to 100 um, one repeater)
+     - 140
+   * - allowed clock difference between station and slice port register
+     - 50
+   * - OCV, 5% of about 700 ps of data and divergent clock path
+     - 35
+   * - spine share
+     - 305
+   * - margin left to the spine
+     - 95
+   * - **input delay, max**
+     - **400 (36% of 1.111 ns)**
+   * - slice share: pin to register (10), setup (35), setup uncertainty (33)
+     - 78, of 711 available
+
+.. list-table:: Slice output register to merge station, setup (SS)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - element
+     - ps
+   * - channel wire and repeater from the slice pin to the merge station
+     - 140
+   * - merge station setup
+     - 35
+   * - allowed clock difference
+     - 50
+   * - OCV
+     - 35
+   * - spine share
+     - 260
+   * - margin left to the spine
+     - 140
+   * - **output delay, max**
+     - **400 (36% of 1.111 ns)**
+   * - slice share: clock to output (80), register to pin (20), setup uncertainty (33)
+     - 133, of 711 available
+
+For hold at the fast corner the station's clock-to-output delay (about 18 ps) and the shortest
+station-to-pin wire (about 25 ps), less an early station clock of 25 ps, deliver data no earlier than
+about 20 ps after the clock. The slice therefore sees a minimum input delay of 0.020 ns. At the
+output, a 25 ps minimum wire, a 10 ps station hold time and a late station clock of 25 ps give a
+minimum output delay of −0.010 ns, so slice outputs may change from 10 ps after the clock on.
+
+.. list-table:: Slice SDC port budgets (``func``, relative to the mean clock arrival at the slice port registers)
+   :header-rows: 1
+   :widths: 45 20 20 15
+
+   * - ports
+     - max
+     - min
+     - share of period
+   * - inputs ``hdr_*``, ``cmd_valid``, ``cmd_data``, ``rst_n``
+     - 0.400 ns
+     - 0.020 ns
+     - 36%
+   * - outputs ``res_*``, ``cmd_credit``, ``ret_drop``, ``ready``
+     - 0.400 ns
+     - −0.010 ns
+     - 36%
+   * - ``scan_*``, and every port in ``shift``
+     - 40%
+     - 0
+     - of 10 ns
+
+The slice SDC applies these delays with the clock's source latency set to the slice tree's insertion
+at the port registers, so the insertion cancels as it does at the top.
+
+Derived sizes and margins
+=========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - quantity
+     - value
+     - limit or basis
+   * - latency, west input to east output register
+     - 13 cycles
+     - 14 at most
+   * - throughput
+     - 1 header per cycle, 900 Mpps
+     - 900 Mpps
+   * - peer table
+     - 8,192 entries, 1,024 per slice in 8 banks of 128
+     - 8,192 connections
+   * - posted receives per slice
+     - 36 in the array and 2 queued
+     - POST credits 38, ``cmd_credit`` 6 bits
+   * - match array flops per slice
+     - 1,980 entry bits and 630 age bits
+     - 36 x 55 and 36 x 35 / 2
+   * - overflow handles per slice
+     - 256 of 16 bits in 64 words of 64 bits
+     -
+   * - header credits
+     - 8
+     - credit loop of up to 8 cycles
+   * - slice routed area
+     - about 6,260 um² on 12,200 um² (51%)
+     - 52% utilization
+   * - die
+     - about 500 x 246 um
+     - four slices wide
+   * - clock insertion to a core flop
+     - 540 ps, 55 ps margin
+     - 595 ps
+   * - clock insertion through the divider
+     - about 640 ps, 74 ps margin
+     - 714 ps
+   * - macro clock advance at FF
+     - 30 ps at least
+     - 50 ps macro hold (estimate)
+   * - static IR drop
+     - 0.5% slice, 2.5% top
+     - 3%
+   * - macro power
+     - 11.6 mW per slice, 92.8 mW in all (estimate)
+     - 1.2 and 1.0 mW per macro
+   * - scan
+     - 4 chains of about 1,100 flops per slice, 16 at the top
+     - 10 ns shift
+   * - worst-case AXI peer op response
+     - 14 ``axi_clk`` cycles (31.1 ns)
+     - interface document
+   * - hold buffers
+     - under 8% of cell area
+     -
+
+Reference model and directed cases
+==================================
+
+``model/rce_model.py`` is the reference model. It is exact at the ports, works in clock edges, and
+applies a command after the header of its own edge. Where the interface document leaves the order
+of two events free, the model stops with an error rather than picking one, so no directed case can
+depend on such an order. ``model/make_cases.py`` writes the directed cases in ``tests/cases`` and
+``model/gen_expect.py`` runs the model on each ``NAME.case`` and writes ``NAME.expect``
+(``--check`` compares instead of writing). ``python3 -m pytest model`` runs the model's own tests.
+
+A case holds setup lines, performed through the register port before traffic, and traffic lines
+counted from cycle 0. Fields are hex unless noted.
+
+.. list-table:: Case file lines
+   :header-rows: 1
+   :widths: 35 65
+
+   * - line
+     - meaning
+   * - ``ctx CTX ENABLE SLICE``
+     - context entry, all decimal
+   * - ``open CONN BASE``
+     - OPEN of a connection (decimal) with a 24-bit base
+   * - ``hdr CYCLE HEX32``
+     - header sampled at edge CYCLE (decimal)
+   * - ``cmd CYCLE HEX24``
+     - command accepted at edge CYCLE (decimal), with ``cmd_ready`` high
+   * - ``res HEX28`` (expect)
+     - result of each header, in header order, 13 edges after its sampling edge
+   * - ``peer CONN HEX16`` (expect)
+     - entry of each opened connection read back after the traffic has drained
+
+Model checking
+==============
+
+The Murphi models in ``model/murphi`` check the duplicate filter's window rules under reordering,
+duplication and loss of packets, and the peer pipeline's forwarding cycle by cycle, at two
+connections and a few packets.
