@@ -675,11 +675,12 @@ from flat timing.
    * - spine share
      - 305
    * - margin left to the spine
-     - 95
+     - 145
    * - **input delay, max**
-     - **400 (36% of 1.111 ns)**
-   * - slice share: pin to register (10), setup (35), setup uncertainty (33)
-     - 78, of 711 available
+     - **450 (41% of 1.111 ns)**
+   * - slice share: pin to the peer macros' address and read-enable pins across the slice (about
+       100 um, fanout of eight macros), macro setup (50, derated 10%), setup uncertainty (33)
+     - about 400, of 661 available
 
 .. list-table:: Slice output register to merge station, setup (SS)
    :header-rows: 1
@@ -697,12 +698,14 @@ from flat timing.
      - 35
    * - spine share
      - 260
+   * - merge station data select, fanout of 112 bits from ``res_valid``
+     - 80
    * - margin left to the spine
-     - 140
+     - 260
    * - **output delay, max**
-     - **400 (36% of 1.111 ns)**
+     - **600 (54% of 1.111 ns)**
    * - slice share: clock to output (80), register to pin (20), setup uncertainty (33)
-     - 133, of 711 available
+     - 133, of 511 available
 
 For hold at the fast corner the station's clock-to-output delay (about 18 ps) and the shortest
 station-to-pin wire (about 25 ps), less an early station clock of 25 ps, deliver data no earlier than
@@ -719,13 +722,13 @@ minimum output delay of −0.010 ns, so slice outputs may change from 10 ps afte
      - min
      - share of period
    * - inputs ``hdr_*``, ``cmd_valid``, ``cmd_data``, ``rst_n``
-     - 0.400 ns
+     - 0.450 ns
      - 0.020 ns
-     - 36%
+     - 41%
    * - outputs ``res_*``, ``cmd_credit``, ``ret_drop``, ``ready``
-     - 0.400 ns
+     - 0.600 ns
      - −0.010 ns
-     - 36%
+     - 54%
    * - ``scan_*``, and every port in ``shift``
      - 40%
      - 0
