@@ -1,0 +1,76 @@
+source flow/common/libs.tcl
+source flow/common/checks.tcl
+set results $::env(RESULTS_DIR)
+
+read_libraries {SS}
+read_verilog $::env(NETLIST)
+link_design rce_slice
+read_sdc_checked constraints/rce_slice.func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# outline
+# The core is fixed, so that the top can plan around it. It was sized at the
+# first placement with 36 match entries: the routed cells, estimated as the
+# synthesized ones with the scan flops' growth, 4% for repair in placement and 6%
+# more for the clock tree, hold and timing repair, with the taps and macros at
+# 52% utilization and the height about 0.94 of the width. The estimate is
+# printed again at every run.
+set core_width 106.704
+set core_height 99.360
+set margin 2.16
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set cell_area 0.0
+set macro_area 0.0
+set scan_area 0.0
+proc master_area {master} {
+  expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [master_area $master]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> edge size vt]} {
+    set scan_master [$db findMaster SDF${edge}x${size}_ASAP7_75t_$vt]
+    set scan_area [expr {$scan_area + [master_area $scan_master] - $area}]
+  }
+}
+set placed_area [expr {($cell_area + $scan_area) * 1.04}]
+set routed_area [expr {$placed_area * 1.06}]
+set tap_share 0.006
+set estimate [expr {100 * (($routed_area + $macro_area) / ($core_width * $core_height) + $tap_share)}]
+puts [format "outline: synthesized %.0f um2, scan %.0f, placed %.0f, routed %.0f, macros %.0f; core %.3f x %.3f um, die %.3f x %.3f um; routed utilization about %.1f%%" \
+  $cell_area $scan_area $placed_area $routed_area $macro_area $core_width $core_height $die_width $die_height $estimate]
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# macros
+source flow/rce_slice/macros.tcl
+
+# pins
+source flow/rce_slice/pins.tcl
+
+# taps
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x 1.08 -halo_width_y 1.08
+
+# power grid
+source flow/rce_slice/grid.tcl
+
+# checks
+check_macros
+check_supplies -floorplanning
+check_constrained
+
+write_db $results/floorplan.odb
+write_def $results/floorplan.def
