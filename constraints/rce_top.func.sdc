@@ -1,0 +1,69 @@
+# core clock
+create_clock -name clk -period 1111 [get_ports clk]
+
+# axi clock
+set axi_gate_out [get_pins u_clock_div.u_gate.u_cell/GCLK]
+# The divider's clock gate opens for one clk pulse in two, so its output has twice the period of clk and the
+# high phase of clk. -edges gives that waveform where -divide_by 2 would claim a 50% duty cycle.
+create_generated_clock -name clk_axi -source [get_ports clk] -edges {1 2 5} $axi_gate_out
+
+# forwarded axi clock
+# The AXI master runs on the axi_clk pin, so the AXI budgets below count from this generated clock.
+create_generated_clock -name axi_clk -source $axi_gate_out -master_clock clk_axi -divide_by 1 [get_ports axi_clk]
+
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# functional mode holds the scan enable low, so the clock gates follow their enables
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# headers, west
+set_input_delay {*}$core -max 450 [get_ports {hdr_valid hdr_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {hdr_valid hdr_data[*]}]
+set_output_delay {*}$core -max 450 [get_ports {hdr_credit hdr_online}]
+set_output_delay {*}$core -min 0 [get_ports {hdr_credit hdr_online}]
+
+# commands, west
+set_input_delay {*}$core -max 555 [get_ports {cmd_valid cmd_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {cmd_valid cmd_data[*]}]
+set_output_delay {*}$core -max 555 [get_ports cmd_ready]
+set_output_delay {*}$core -min 0 [get_ports cmd_ready]
+
+# results, east
+set_output_delay {*}$core -max 500 [get_ports {res_valid res_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {res_valid res_data[*]}]
+
+# axi, south
+set axi_inputs [get_ports {axi_awvalid axi_awaddr[*] axi_awprot[*] axi_wvalid axi_wdata[*] axi_wstrb[*]
+    axi_bready axi_arvalid axi_araddr[*] axi_arprot[*] axi_rready}]
+set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid
+    axi_rdata[*] axi_rresp[*]}]
+set_input_delay -clock axi_clk -max 1200 $axi_inputs
+set_input_delay -clock axi_clk -min 0 $axi_inputs
+set_output_delay -clock axi_clk -max 1200 $axi_outputs
+set_output_delay -clock axi_clk -min 0 $axi_outputs
+
+# scan, south
+set_input_delay {*}$core -max 445 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$core -max 445 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# resets, south
+# Both resets are asynchronous and each enters a two-flop synchronizer. The bound keeps the wire to the first
+# stage within one clk period, and the hold check is dropped because the synchronizer absorbs the phase.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

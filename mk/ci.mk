@@ -1,0 +1,24 @@
+# continuous integration: sources and bench, model, placed slice and its proof, placed top, early sign-off of
+# both levels, and the floorplan targets
+CI_THREADS ?= 4
+CI_ONLY := lock,design,bench
+SIGNOFF ?= signoff
+
+define ci_step
+	@echo "== ci: $(1)"
+	@start=$$(date +%s); $(2); status=$$?; echo "== ci: $(1) took $$(( $$(date +%s) - start )) s"; exit $$status
+endef
+
+ci:
+	@mkdir -p $(BUILD)
+	$(call ci_step,slice sources and bench,$(SIGNOFF) run signoff/rce_slice.toml --only $(CI_ONLY))
+	$(call ci_step,top sources and bench,$(SIGNOFF) run signoff/rce_top.toml --only $(CI_ONLY))
+	$(call ci_step,reference model,python3 -m pytest -q model)
+	$(call ci_step,slice through placement,$(MAKE) --no-print-directory slice-place THREADS=$(CI_THREADS))
+	$(call ci_step,slice equivalence,$(MAKE) --no-print-directory slice-eqcheck THREADS=$(CI_THREADS))
+	$(call ci_step,slice early sign-off,$(MAKE) --no-print-directory slice-early THREADS=$(CI_THREADS))
+	$(call ci_step,top through placement,$(MAKE) --no-print-directory top-place TOP_THREADS=$(CI_THREADS))
+	$(call ci_step,top early sign-off,$(SIGNOFF) run signoff/rce_top.toml --early $(BUILD)/rce_top/placed.def -D slice=$(BUILD)/rce_top/slice_stub)
+	$(call ci_step,floorplan targets,$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest)
+
+.PHONY: ci

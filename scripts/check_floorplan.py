@@ -1,0 +1,410 @@
+#!/usr/bin/env python3
+"""Hold a placed or routed layout, and the flow's settings, to the floorplan and scan targets.
+
+The checks are those of the plan that sign-off does not make: utilization of the slice core, keep-outs around
+macros and in the top's channels, the edge and stretch of every pin group, macro orientation, the number and
+path of the scan chains, and the routing layers that the flow sets. Any miss is printed and the exit code is 1.
+"""
+
+import argparse
+import glob
+import re
+import sys
+from pathlib import Path
+
+ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
+REPEATER = re.compile(r"^(BUF|INV|HB|CKINV)\w*x\w*_ASAP7|^TAPCELL_ASAP7")
+EPSILON = 1e-6
+
+# utilization of the slice core: cells, taps and macros over the core, by stage
+SLICE_UTILIZATION = {"placed": (44.0, 53.0), "final": (50.0, 54.0)}
+SLICE_MACRO_KEEPOUT = 1.0
+TOP_SLICE_KEEPOUT = 0.4
+CHANNEL_MAX = 12.0
+SIDE_TOLERANCE = 0.5
+
+LEVELS = {
+    "rce_slice": {"chains": 4, "layers": ("M2", "M6"), "settings": ["flow/rce_slice/*.tcl", "flow/common/*.tcl"]},
+    "rce_top": {"chains": 16, "layers": ("M2", "M7"), "settings": ["flow/rce_top/*.tcl"]},
+}
+LAYER_ORDER = [f"M{index}" for index in range(1, 10)]
+
+
+class Layout:
+    def __init__(self, def_path, lef_paths):
+        self.masters = {}
+        for path in lef_paths:
+            self._read_lef(Path(path).read_text())
+        text = Path(def_path).read_text()
+        self.scale = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)[1])
+        numbers = [int(value) for value in re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+        self.die = tuple(value / self.scale for value in numbers)
+        self.core = self._rows(text)
+        self.components = self._components(self._section(text, "COMPONENTS"))
+        self.pins = self._pins(self._section(text, "PINS"))
+        self.blockages = self._blockages(self._section(text, "BLOCKAGES", required=False))
+        self.nets = self._nets(self._section(text, "NETS"))
+
+    def _read_lef(self, text):
+        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1\b", text, re.M | re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"CLASS\s+(\w+)", body)
+            self.masters[name] = {"size": (float(size[1]), float(size[2])), "class": kind[1] if kind else "CORE"}
+
+    @staticmethod
+    def _section(text, name, required=True):
+        found = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.M | re.S)
+        if not found:
+            if required:
+                raise SystemExit(f"the DEF has no {name} section")
+            return ""
+        return found[1]
+
+    def _rows(self, text):
+        boxes = []
+        for site, x, y, orient, count_x, count_y, step_x, step_y in re.findall(
+                r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+(\S+)\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
+            width = int(count_x) * int(step_x) if int(count_x) > 1 else int(step_x)
+            height = int(count_y) * int(step_y) if int(count_y) > 1 else 270
+            boxes.append((int(x), int(y), int(x) + width, int(y) + height))
+        if not boxes:
+            raise SystemExit("the DEF has no rows")
+        return tuple(value / self.scale for value in (min(b[0] for b in boxes), min(b[1] for b in boxes),
+                                                      max(b[2] for b in boxes), max(b[3] for b in boxes)))
+
+    def _components(self, section):
+        found = {}
+        for name, master, status, x, y, orient in re.findall(
+                r"-\s+(\S+)\s+(\S+)[^;]*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", section):
+            if master not in self.masters:
+                raise SystemExit(f"component {name} is a {master}, which no LEF given defines")
+            width, height = self.masters[master]["size"]
+            if orient in ("W", "E", "FW", "FE"):
+                width, height = height, width
+            x0, y0 = int(x) / self.scale, int(y) / self.scale
+            found[name] = {"master": master, "orient": orient, "box": (x0, y0, x0 + width, y0 + height),
+                           "class": self.masters[master]["class"]}
+        unplaced = len(re.findall(r"^\s*-\s", section, re.M)) - len(found)
+        if unplaced:
+            raise SystemExit(f"{unplaced} components are not placed")
+        return found
+
+    def _pins(self, section):
+        found = {}
+        for entry in section.split(";"):
+            head = re.search(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)", entry)
+            if not head or re.search(r"USE\s+(POWER|GROUND)", entry):
+                continue
+            layer = re.search(r"LAYER\s+(\S+)", entry)
+            place = re.search(r"(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+            if not layer or not place:
+                raise SystemExit(f"pin {head[1]} has no placed shape")
+            found[head[1]] = {"layer": layer[1], "x": int(place[1]) / self.scale, "y": int(place[2]) / self.scale}
+        return found
+
+    def _blockages(self, section):
+        found = []
+        for entry in section.split(";"):
+            if "PLACEMENT" not in entry:
+                continue
+            rect = re.search(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+            if rect:
+                found.append({"soft": "SOFT" in entry, "box": tuple(int(value) / self.scale for value in rect.groups())})
+        return found
+
+    def _nets(self, section):
+        found = {}
+        for entry in section.split(";"):
+            head = re.match(r"\s*-\s+(\S+)", entry)
+            if not head:
+                continue
+            found[head[1]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])
+        return found
+
+    def macros(self):
+        return {name: part for name, part in self.components.items() if part["class"] == "BLOCK"}
+
+    def cells(self):
+        return {name: part for name, part in self.components.items() if part["class"] != "BLOCK"}
+
+
+def area(box):
+    return max(0.0, box[2] - box[0]) * max(0.0, box[3] - box[1])
+
+
+def overlap(first, second, margin=0.0):
+    margin -= EPSILON
+    return (first[0] < second[2] + margin and second[0] < first[2] + margin and
+            first[1] < second[3] + margin and second[1] < first[3] + margin)
+
+
+def bits(pins, *buses):
+    return sorted(name for name in pins if name.split("[")[0] in buses)
+
+
+class Findings:
+    def __init__(self):
+        self.misses = []
+        self.passes = []
+
+    def check(self, ok, passed, missed):
+        if ok and passed:
+            self.passes.append(passed)
+        elif not ok:
+            self.misses.append(missed)
+        return ok
+
+
+def edge_of(layout, pin):
+    x0, y0, x1, y1 = layout.die
+    distances = {"west": abs(pin["x"] - x0), "east": abs(x1 - pin["x"]), "south": abs(pin["y"] - y0), "north": abs(y1 - pin["y"])}
+    return min(distances, key=distances.get)
+
+
+def hold_group(findings, layout, names, edge, low, high, label):
+    if not names:
+        findings.check(False, "", f"pins: no port of the group '{label}' is in the layout")
+        return
+    wrong = []
+    for name in names:
+        pin = layout.pins[name]
+        along = pin["y"] if edge in ("west", "east") else pin["x"]
+        if edge_of(layout, pin) != edge or not low - SIDE_TOLERANCE <= along <= high + SIDE_TOLERANCE:
+            wrong.append(f"{name} at ({pin['x']:.3f}, {pin['y']:.3f})")
+    findings.check(not wrong, f"pins: {len(names)} {label} on the {edge} edge within {low:.2f} to {high:.2f} um",
+                   f"pins: {len(wrong)} of the {label} are off the {edge} edge stretch {low:.2f} to {high:.2f} um, such as {', '.join(wrong[:4])}")
+
+
+def scan_steps(layout, net_of, net, through_blocks, end_net, depth=16, known=None):
+    """The next links of a chain from a net: scan inputs of flops and blocks, else buffers that lead to one."""
+    known = {} if known is None else known
+    if (net, depth) in known:
+        return known[net, depth]
+    direct, buffers = [], []
+    for component, pin in layout.nets[net]:
+        if component == "PIN":
+            continue
+        master = layout.components.get(component, {}).get("master", "")
+        bare = pin.replace("\\", "")
+        if bare == "SI" and master.startswith("SDF"):
+            direct.append(("flop", component, "QN"))
+        elif component in through_blocks and re.fullmatch(r"scan_in\[\d+\]", bare):
+            direct.append(("block", component, bare.replace("scan_in", "scan_out")))
+        elif bare == "A" and REPEATER.match(master):
+            buffers.append(("buffer", component, "Y"))
+    if direct or depth == 0:
+        known[net, depth] = direct
+        return direct
+    found = [step for step in buffers if (step[1], "Y") in net_of and (net_of[step[1], "Y"] == end_net or
+             scan_steps(layout, net_of, net_of[step[1], "Y"], through_blocks, end_net, depth - 1, known))]
+    known[net, depth] = found
+    return found
+
+
+def trace_chains(findings, layout, count, through_blocks):
+    pin_nets = {}
+    for net, connections in layout.nets.items():
+        for component, pin in connections:
+            if component == "PIN":
+                pin_nets[pin] = net
+    net_of = {(component, pin.replace("\\", "")): net for net, connections in layout.nets.items() for component, pin in connections}
+    lengths = {}
+    for chain in range(count):
+        start, end = f"scan_in[{chain}]", f"scan_out[{chain}]"
+        if start not in pin_nets or end not in pin_nets:
+            findings.check(False, "", f"chains: port {start} or {end} is missing or unconnected")
+            continue
+        net, flops, blocks, seen, fault = pin_nets[start], 0, [], set(), None
+        while net != pin_nets[end]:
+            if net in seen:
+                fault = "loops back on itself"
+                break
+            seen.add(net)
+            steps = scan_steps(layout, net_of, net, through_blocks, pin_nets[end])
+            if len(steps) != 1:
+                fault = f"net {net} feeds {len(steps)} scan steps"
+                break
+            kind, component, output = steps[0]
+            flops += kind == "flop"
+            if kind == "block":
+                blocks.append(f"{component}/{output.replace('scan_out', 'chain ')}")
+            if (component, output) not in net_of:
+                fault = f"{component} pin {output} drives no net"
+                break
+            net = net_of[component, output]
+        if fault:
+            findings.check(False, "", f"chains: chain {chain} from {start} {fault}")
+            continue
+        lengths[chain] = (flops, blocks)
+    return lengths
+
+
+def routing_settings(findings, patterns, low, high):
+    files = sorted({path for pattern in patterns for path in glob.glob(pattern)})
+    found = []
+    for path in files:
+        text = Path(path).read_text()
+        found += [(path, a, b) for a, b in re.findall(r"set_routing_layers[^\n]*-signal\s+\{?\s*(M\d)\s*-\s*(M\d)", text)]
+        for key, value in re.findall(r"^\s*(?:export\s+)?(MIN_ROUTING_LAYER|MAX_ROUTING_LAYER)\s*\??=\s*(M\d)", text, re.M):
+            found.append((path, value, None) if key.startswith("MIN") else (path, None, value))
+    if not findings.check(bool(found), "", f"layers: no file of {', '.join(patterns)} sets the signal routing layers"):
+        return
+    wrong = [f"{path} sets {a or '?'}-{b or '?'}" for path, a, b in found if (a and a != low) or (b and b != high)]
+    findings.check(not wrong, f"layers: the flow routes signals on {low} to {high}",
+                   f"layers: signals must route on {low} to {high}, but {'; '.join(wrong)}")
+
+
+def check_slice(findings, layout, stage):
+    core = layout.core
+    macros = layout.macros()
+    cells = layout.cells()
+
+    used = sum(area(part["box"]) for part in cells.values() if not part["master"].startswith(("FILLER", "DECAP"))) \
+        + sum(area(part["box"]) for part in macros.values())
+    utilization = 100.0 * used / area(core)
+    low, high = SLICE_UTILIZATION[stage]
+    findings.check(low <= utilization <= high, f"utilization: {utilization:.1f}% of the core, within {low} to {high}% at {stage}",
+                   f"utilization: {utilization:.1f}% of the core is outside {low} to {high}% at {stage}")
+
+    crowded = [name for name, part in cells.items() for macro in macros.values() if overlap(part["box"], macro["box"], SLICE_MACRO_KEEPOUT)]
+    findings.check(not crowded, f"keep-outs: no cell within {SLICE_MACRO_KEEPOUT} um of a macro",
+                   f"keep-outs: {len(crowded)} cells lie within {SLICE_MACRO_KEEPOUT} um of a macro, such as {', '.join(crowded[:4])}")
+
+    peers = sorted((part["box"][0], name, part) for name, part in macros.items() if part["master"] == "fakeregfile_128x64")
+    others = [(name, part) for name, part in macros.items() if part["master"] in ("fakeregfile_32x46", "fakeregfile_64x64")]
+    expected = ["FN", "N"] * 4
+    findings.check(len(peers) == 8 and [part["orient"] for _, _, part in peers] == expected,
+                   "macros: eight peer banks west to east in facing pairs (MY, R0)",
+                   f"macros: peer banks must be eight, west to east MY, R0 in pairs; found {[ORIENTATIONS.get(part['orient']) for _, _, part in peers]}")
+    off_row = [name for _, name, part in peers if abs(part["box"][1] - core[1]) > SIDE_TOLERANCE]
+    findings.check(not off_row, "macros: the peer banks stand on the core's south edge",
+                   f"macros: peer banks off the core's south edge: {', '.join(off_row)}")
+    wrong = [f"{name} {ORIENTATIONS.get(part['orient'])} at x {part['box'][2]:.2f}" for name, part in others
+             if part["orient"] != "N" or abs(part["box"][2] - core[2]) > SIDE_TOLERANCE]
+    findings.check(len(others) == 2 and not wrong, "macros: descriptor and free list at the east edge, R0, pins facing west",
+                   f"macros: descriptor and free list must be two, R0 on the core's east edge; {', '.join(wrong) or 'found ' + str(len(others))}")
+
+    x0, _, x1, y1 = layout.die
+    centre = (x0 + x1) / 2
+    pins = layout.pins
+    hold_group(findings, layout, bits(pins, "hdr_valid", "hdr_op", "hdr_data", "cmd_valid", "cmd_data"), "north", x0, centre, "header and command inputs")
+    hold_group(findings, layout, bits(pins, "res_valid", "res_data", "cmd_credit", "ret_drop"), "north", centre, x1, "result and credit outputs")
+    hold_group(findings, layout, bits(pins, "clk"), "north", centre - 0.5, centre + 0.5, "clock")
+    hold_group(findings, layout, bits(pins, "rst_n", "ready", "scan_en", "scan_in", "scan_out"), "north", centre - 10.0, centre + 10.0,
+               "reset, ready and scan pins")
+
+
+def check_top(findings, layout):
+    macros = {name: part for name, part in layout.macros().items() if part["master"] == "rce_slice"}
+    if not findings.check(len(macros) == 8, "", f"macros: eight rce_slice instances expected, {len(macros)} found"):
+        return
+    placed = {}
+    for name, part in macros.items():
+        index = re.search(r"g_slice\\?\[(\d+)\\?\]", name)
+        if not findings.check(bool(index), "", f"macros: slice {name} has no index in its name"):
+            return
+        placed[int(index[1])] = part
+    south_y = min(part["box"][1] for part in placed.values())
+    north_y = max(part["box"][3] for part in placed.values())
+    wrong = []
+    for index, part in sorted(placed.items()):
+        row_ok = abs(part["box"][1] - south_y) < SIDE_TOLERANCE if index < 4 else abs(part["box"][3] - north_y) < SIDE_TOLERANCE
+        if part["orient"] != ("N" if index < 4 else "FS") or not row_ok:
+            wrong.append(f"slice {index} {ORIENTATIONS.get(part['orient'])}")
+    columns = [sorted(placed, key=lambda index: placed[index]["box"][0]).index(index) // 2 for index in range(8)]
+    findings.check(not wrong and all(columns[index] == index % 4 for index in range(8)),
+                   "macros: slices 0 to 3 R0 in the south row, 4 to 7 MX in the north row, slice s in column s % 4",
+                   f"macros: slice rows, orientations or columns are wrong: {', '.join(wrong) or columns}")
+
+    south = sorted(placed[index]["box"] for index in range(4))
+    north = sorted(placed[index]["box"] for index in range(4, 8))
+    gaps = [round(right[0] - left[2], 3) for row in (south, north) for left, right in zip(row, row[1:])]
+    channels = [(left[2], right[0]) for left, right in zip(south, south[1:])]
+    findings.check(all(0 < gap <= CHANNEL_MAX for gap in gaps), f"channels: {min(gaps)} to {max(gaps)} um wide",
+                   f"channels: widths {gaps} um, the limit being {CHANNEL_MAX}")
+
+    spine = (layout.die[0], max(box[3] for box in south), layout.die[2], min(box[1] for box in north))
+    rows = [(south[0][1], south[0][3]), (north[0][1], north[0][3])]
+    uncovered = [f"{left:.2f}-{right:.2f}" for left, right in channels for bottom, top in rows
+                 if not any(blockage["box"][0] <= left + 0.01 and blockage["box"][2] >= right - 0.01
+                            and blockage["box"][1] <= bottom + 0.01 and blockage["box"][3] >= top - 0.01 for blockage in layout.blockages)]
+    findings.check(not uncovered, "keep-outs: a placement blockage covers every channel",
+                   f"keep-outs: channels with no placement blockage over them: {', '.join(uncovered)}")
+    channel_boxes = [(left, bottom, right, top) for left, right in channels for bottom, top in rows]
+    logic = [name for name, part in layout.cells().items() if not REPEATER.match(part["master"])
+             and any(overlap(part["box"], box) for box in channel_boxes)]
+    findings.check(not logic, "keep-outs: the channels hold repeaters alone",
+                   f"keep-outs: {len(logic)} logic cells stand in the channels, such as {', '.join(logic[:4])}")
+    under = [name for name, part in layout.cells().items() for box in (part["box"] for part in placed.values())
+             if overlap(part["box"], box, TOP_SLICE_KEEPOUT)]
+    findings.check(not under, f"keep-outs: no cell within {TOP_SLICE_KEEPOUT} um of a slice",
+                   f"keep-outs: {len(under)} cells lie within {TOP_SLICE_KEEPOUT} um of a slice, such as {', '.join(under[:4])}")
+
+    pins = layout.pins
+    centre = (layout.die[0] + layout.die[2]) / 2
+    middle = [(left, right) for left, right in channels if left < centre < right]
+    hold_group(findings, layout, bits(pins, "hdr_valid", "hdr_data", "hdr_credit", "hdr_online", "cmd_valid", "cmd_data", "cmd_ready"),
+               "west", spine[1], spine[3], "header and command pins")
+    hold_group(findings, layout, bits(pins, "res_valid", "res_data"), "east", spine[1], spine[3], "result pins")
+    hold_group(findings, layout, bits(pins, "clk"), "south", centre - 1.0, centre + 1.0, "clock")
+    if findings.check(bool(middle), "", "pins: no channel lies at the centre of the die"):
+        hold_group(findings, layout, bits(pins, "rst_n", "axi_rst_n", "scan_en", "scan_in", "scan_out"), "south", *middle[0],
+                   "reset and scan pins")
+    axi = [name for name in pins if name.startswith("axi_") and name != "axi_rst_n"]
+    hold_group(findings, layout, sorted(axi), "south", placed[0]["box"][0], placed[0]["box"][2], "AXI pins")
+    return placed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--level", required=True, choices=sorted(LEVELS))
+    parser.add_argument("--stage", choices=sorted(SLICE_UTILIZATION), default="placed")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", default=[], help="technology, cell and macro LEFs (repeatable, globs allowed)")
+    parser.add_argument("--settings", action="append", help="flow files that set the routing layers (globs); default by level")
+    options = parser.parse_args()
+
+    level = LEVELS[options.level]
+    lefs = sorted({path for pattern in options.lef for path in glob.glob(pattern)})
+    for pattern in options.lef:
+        if not glob.glob(pattern):
+            raise SystemExit(f"no LEF matches {pattern}")
+    layout = Layout(options.def_file, lefs)
+    findings = Findings()
+
+    if options.level == "rce_slice":
+        check_slice(findings, layout, options.stage)
+        blocks = set()
+    else:
+        placed = check_top(findings, layout) or {}
+        blocks = {name for name, part in layout.macros().items() if part["master"] == "rce_slice"}
+
+    lengths = trace_chains(findings, layout, level["chains"], blocks)
+    chains = len([name for name in layout.pins if re.fullmatch(r"scan_in\[\d+\]", name)])
+    findings.check(chains == level["chains"], f"chains: {chains} scan inputs", f"chains: {chains} scan inputs, the plan has {level['chains']}")
+    if len(lengths) == level["chains"]:
+        counts = [flops for flops, _ in lengths.values()]
+        findings.check(True, f"chains: {len(lengths)} chains traced, {min(counts)} to {max(counts)} flops of this level each", "")
+        if options.level == "rce_top":
+            wrong = [f"chain {chain}: {blocks_passed}" for chain, (_, blocks_passed) in lengths.items()
+                     if len(blocks_passed) != 2 or any(not re.search(rf"g_slice\\?\[{chain // 2}\\?\]", entry) for entry in blocks_passed)]
+            findings.check(not wrong, "chains: each passes two chains of slice i/2",
+                           f"chains: each top chain must pass two chains of slice i/2; {'; '.join(wrong[:4])}")
+
+    low, high = level["layers"]
+    routing_settings(findings, options.settings or level["settings"], low, high)
+    order = {name: index for index, name in enumerate(LAYER_ORDER)}
+    high_pins = [f"{name} on {pin['layer']}" for name, pin in layout.pins.items() if order.get(pin["layer"], 99) > order[high]]
+    findings.check(not high_pins, f"layers: every pin lies on {high} or below",
+                   f"layers: pins above {high}: {', '.join(high_pins[:4])}")
+
+    for line in findings.passes:
+        print(f"ok    {line}")
+    for line in findings.misses:
+        print(f"MISS  {line}")
+    print(f"{options.level}: {len(findings.passes)} targets met, {len(findings.misses)} missed")
+    return 1 if findings.misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

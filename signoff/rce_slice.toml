@@ -1,0 +1,59 @@
+include = "signoff/rce_slice.limits.toml"
+design = "designs/rce_slice.json"
+
+# the layout judged (-D stage=placed judges the placed slice while the later stages are built)
+[vars]
+stage = "final"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rce_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rce_slice.shift.sdc"]
+
+# port budgets, counted from the mean clock arrival at the slice registers
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.02, 0.45]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[files]
+synth = "build/rce_slice/synth.v"
+def = "build/rce_slice/$stage.def"
+gds = "build/rce_slice/final.gds"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement, and the RTL ties scan_out low"
+
+# The slice is fed over its own supply pins on M6, which the top's M7 straps join.
+[power]
+workload = "test=workload"

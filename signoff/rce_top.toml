@@ -1,0 +1,55 @@
+include = ["signoff/rce_top.limits.toml", "signoff/rce_top.bumps.toml"]
+design = "designs/rce_top.json"
+patience = 3
+
+# the slice's views (CI points them at the stand-in made from the placed slice), and the layout judged
+# (-D stage=placed judges the placed top while the later stages are built)
+[vars]
+slice = "build/rce_slice"
+stage = "final"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rce_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rce_top.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "rce_slice"
+lef = "$slice/rce_slice.lef"
+gds = "$slice/final.gds"
+lib = { slow = "$slice/rce_slice_slow.lib", typical = "$slice/rce_slice_typical.lib", fast = "$slice/rce_slice_fast.lib" }
+
+[files]
+synth = "build/rce_top/synth.v"
+def = "build/rce_top/$stage.def"
+gds = "build/rce_top/final.gds"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement, and the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each through a two-flop synchronizer in the clk domain"
+
+[power]
+workload = "test=workload"
