@@ -834,6 +834,235 @@ counted from cycle 0. Fields are hex unless noted.
 Model checking
 ==============
 
-The Murphi models in ``model/murphi`` check the duplicate filter's window rules under reordering,
-duplication and loss of packets, and the peer pipeline's forwarding cycle by cycle, at two
-connections and a few packets.
+Two Murphi models in ``model/murphi`` check the rules by which the peer table is read and written.
+``window.m`` checks the duplicate filter against senders on a lossy network, one header at a time.
+``pipeline.m`` checks the peer pipeline of one slice cycle by cycle, with the forwarding paths of the
+peer loop. Both are checked with rumur from Debian's package, whose generated verifier is compiled
+with ``cc -std=c11 -O2 -mcx16`` and run on two threads. ``make model`` builds and runs both, each
+under a limit of 300 s, and fails on any violated property, deadlock, cover point not reached or
+time-out. It is not part of CI.
+
+Both models scale the peer entry down by the same rule. Sequence numbers are taken modulo 8
+instead of 2\ :sup:`24`, the duplicate half-range is 4 instead of 2\ :sup:`23`, the window has two
+bits instead of 32 and the duplicate count saturates at 1 instead of 127. The filter's rules are
+otherwise unchanged, so a distance of 4 to 7 is DUPLICATE, 2 or 3 is OUT_OF_WINDOW and 0 or 1 is
+accepted unless its window bit is set. Fields that a state does not use (an empty stage, a result
+already checked) are undefined in the model, so they do not multiply the states, and a read of one
+of them is an error.
+
+Window model
+------------
+
+Two connections share the slice's receives and overflow handles, of which one is free at most and
+which the host replaces at any time. Each connection has a sender with three messages, and
+connection 1 is opened at base 6, so its sequence numbers wrap. The network holds up to two packets
+of a connection, and it reorders, duplicates and loses packets, and loses acknowledgements. A sender
+may send any message that is not yet acknowledged, so it can run past the window, and it
+retransmits until the acknowledgement arrives. The host acknowledges a delivered message, and
+acknowledges it again whenever a copy comes back as DUPLICATE.
+
+.. list-table:: Properties of the window model
+   :header-rows: 1
+   :widths: 35 65
+
+   * - property
+     - check
+   * - delivered exactly once
+     - acceptance of a delivered message is an error, and so is DUPLICATE or OUT_OF_WINDOW for a
+       message never delivered
+   * - NO_BUFFER
+     - the entry is left as it was, so the retransmission is accepted later (a DUPLICATE for it is
+       the error above)
+   * - base
+     - the base sits at the first message not yet delivered, and every message below it is delivered
+   * - window
+     - window bit *b* is set exactly when message base + *b* is delivered, so bit 0 is always clear,
+       and nothing beyond the window is delivered
+   * - acknowledgement
+     - only a delivered message is acknowledged
+   * - progress
+     - from every reachable state a state is reachable in which every message is delivered and
+       acknowledged (a rumur liveness property), and no state other than that one lacks an enabled
+       rule
+
+Cover points make sure that OUT_OF_WINDOW, NO_BUFFER, acceptance ahead of the base, the base
+wrapping past zero and the saturated count are all reached.
+
+Pipeline model
+--------------
+
+The model follows one slice's peer path, one rule firing per clock cycle.
+
+.. list-table:: Stages of the pipeline model
+   :header-rows: 1
+   :widths: 20 80
+
+   * - stage
+     - action
+   * - port
+     - a peer op puts its connection's bank and word on the peer bank, which samples them at the edge
+   * - input
+     - the bank's word arrives; the filter register or, failing that, the forwarding register
+       replaces it when it holds the same bank and word; the loop select is compared
+   * - read
+     - read register and registered loop select; the filter computes and the commit is decided
+   * - filter
+     - filter register; its write reaches the bank at the end of the cycle, through the field mask
+   * - forward
+     - the previous filter result
+   * - winner, descriptor, output
+     - result path to the slice output register, six cycles after the port
+
+The bank is a register file with one read and one write port. A read of the word written at the
+same edge returns an arbitrary word, chosen by a rule of its own among all entry values, so
+forwarding must replace it. Pass ops (NO_CONTEXT, MISROUTED and HEADER_ERROR headers) do not read or
+write the bank and are not forwarding sources. The match search and free list are reduced to one bit
+per header, chosen freely, that says whether a receive or a handle takes it.
+
+Connection A always lives in the slice. A start state for each of three layouts places connection B:
+
+* in another slice with the same bank and word as A, so that B reaches the slice only as a
+  MISROUTED pass op;
+* in the same bank as A at another word;
+* in another bank at the same word index as A.
+
+A and B start with different entries, so a word taken from the wrong connection shows. A run
+injects three ops with any spacing, then drains. Each op of A is one of eleven: a header at the
+base, one ahead of it (each with and without a buffer), one window past it, one behind it, OPEN,
+CLOSE, CLEAR_COUNT, READ or a pass op. B takes headers at its base and pass ops. A sequential model
+applies every op as it reaches the port. The filter must see exactly the entry that the sequential
+model held before the op (data), every status and every OP_DONE entry must equal the sequential
+model's, results must leave in injection order, and once the pipeline is empty the bank must hold
+the sequential model's entries. Cover points make sure that each forwarding path, the loop, a read
+under write and every status are reached.
+
+Sizes and run times
+-------------------
+
+Measured with ``make model`` on two threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - model
+     - states
+     - rules fired
+     - wall time
+   * - ``window.m``
+     - 2,121,800
+     - 23,016,388
+     - 147 to 160 s (about 55 s of it proving the liveness property)
+   * - ``pipeline.m``
+     - 1,396,749
+     - 3,029,729
+     - 18 to 19 s
+
+Larger sizes were cut. The window model with four messages a connection had explored 32 million
+states after 30 minutes with 4.6 million still queued. A pipeline model with four ops per run
+explored 33.6 million states in 473 s.
+
+Seeded faults
+-------------
+
+``make model-faults`` (about 5 minutes) applies each fault below to a copy of its model and
+requires the run to fail with the message given. All nine fail as required.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - fault
+     - change
+     - failure
+   * - no_buffer_commits
+     - the window update commits without a buffer
+     - base invariant
+   * - duplicate_not_acknowledged
+     - the host does not acknowledge a DUPLICATE again
+     - liveness
+   * - half_range_too_small
+     - half-range 2 with three messages in flight
+     - DUPLICATE for a message never delivered
+   * - loop_removed
+     - no one-cycle loop
+     - filter data
+   * - filter_register_not_forwarded
+     - the filter register does not replace the bank word
+     - filter data
+   * - forwarding_register_removed
+     - no forwarding register
+     - filter data
+   * - bank_bits_not_compared
+     - the forwarding register is compared on the word bits alone
+     - filter data
+   * - uncommitted_update_forwarded
+     - a NO_BUFFER header forwards the update it did not commit
+     - filter data
+   * - pass_op_forwarded
+     - a pass op counts as a forwarding source
+     - filter data
+
+Decisions
+---------
+
+Writing the models fixed these rules, which the design must keep.
+
+* The host's transport acknowledges a message again whenever the engine reports a copy of it as
+  DUPLICATE. Without that, a lost acknowledgement makes the sender retransmit forever.
+* The window rules are exact only while no copy of a packet is delivered more than 2\ :sup:`23`
+  below the base, and no sender runs 2\ :sup:`23` or more ahead of it. A copy older than that is
+  taken for a new packet, and a packet too far ahead is taken for a duplicate and lost.
+* The word that the bank returns for a read at the edge of a write to the same word is never used.
+  The forwarding register covers that case, so the design is correct whatever the bank returns.
+* Every peer op, including READ and headers that write nothing (OUT_OF_WINDOW, CLOSED, NO_BUFFER),
+  leaves the entry as it stands after the op in the filter register, and is a forwarding source.
+  The select is compared a stage before the commit is known, so the commit multiplexer at the end
+  of the loop must choose what the filter register holds, not only what the bank is written with.
+* Forwarding compares connection bits 9 to 0 (bank and word). Pass ops are excluded as sources, so
+  a misrouted header whose bits 9 to 0 equal a resident connection's changes nothing and takes
+  nothing.
+* The sequential reference applies ops in the order they reach the slice port, which is the order
+  of the results.
+
+Directed cases
+--------------
+
+Each case below was written by hand from a counterexample of the models, and its expected results
+come from the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - covers
+   * - ``murphi_forward_distances``
+     - headers on one connection at distances 1, 2 and 3 cycles, each moving the base, the read at
+       the edge of the write, and neighbours in the same bank and at the same word index between
+   * - ``murphi_no_buffer_forward``
+     - NO_BUFFER followed by its retransmission at distances 1, 2 and 3, with a handle returned or
+       a receive posted between them
+   * - ``murphi_alias_pass``
+     - MISROUTED headers at the bank and word of a resident connection, and NO_CONTEXT and
+       HEADER_ERROR headers on it, between its headers at distances 2 and 3
+   * - ``murphi_window_limits``
+     - the distance across the 2\ :sup:`24` wrap, distances 31, 32, 2\ :sup:`23` − 1 and
+       2\ :sup:`23`, and a base that crosses a multiple of 64
+   * - ``murphi_duplicate_reack``
+     - retransmissions after a lost acknowledgement at distances 1, 2 and 3, counted, consuming no
+       receive
+
+What the models leave out
+-------------------------
+
+* Runs of more than three ops in the pipeline model, and more than three messages a connection or
+  two packets in flight in the window model.
+* Configuration ops in the window model, and OPEN, CLOSE, CLEAR_COUNT and READ on connection B in
+  the pipeline model.
+* The match array, the free list, the command queue and the timing of commands. Both models reduce
+  them to whether a receive or a handle takes an accepted header.
+* The arithmetic of the 24-bit filter. The scaled rules have the same structure, and the directed
+  cases and the reference model cover the full widths.
+* Reset, peer-bank initialization, the spine, credits and the AXI side, including the epoch bit.
+* The bank mux and bank enables. The bank is modelled as one word per bank and word index in use.

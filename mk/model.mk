@@ -15,8 +15,8 @@ MODEL_CFLAGS := -std=c11 -O2 -mcx16
 
 # seeded faults for model-faults: model, sed script, text the run must print
 FAULTS := no_buffer_commits duplicate_not_acknowledged half_range_too_small \
-  one_forwarding_register uncommitted_update_forwarded bank_bits_not_compared \
-  pass_skips_forwarding
+  loop_removed filter_register_not_forwarded forwarding_register_removed \
+  bank_bits_not_compared uncommitted_update_forwarded pass_op_forwarded
 
 FAULT_no_buffer_commits := window
 FAULT_no_buffer_commits_sed := /-- NO_BUFFER leaves the entry as it was/{n;s/if delivered\[c\]\[m\] then/if true then/;}
@@ -30,24 +30,34 @@ FAULT_half_range_too_small := window
 FAULT_half_range_too_small_sed := s/^  HALF_RANGE: 4;/  HALF_RANGE: 2;/
 FAULT_half_range_too_small_expect := DUPLICATE for a message that was never delivered
 
-FAULT_one_forwarding_register := pipeline
-FAULT_one_forwarding_register_sed := s/select := FROM_FORWARD2;/select := FROM_BANK;/
-FAULT_one_forwarding_register_expect := filter saw an entry that differs from the sequential model
+PIPELINE_FAULT_EXPECT := filter saw an entry that differs from the sequential model
+
+FAULT_loop_removed := pipeline
+FAULT_loop_removed_sed := s/loop := peer_op(read.op) & same_word(read.op.name, input.op.name);/loop := false;/
+FAULT_loop_removed_expect := $(PIPELINE_FAULT_EXPECT)
+
+FAULT_filter_register_not_forwarded := pipeline
+FAULT_filter_register_not_forwarded_sed := s/if peer_op(filter.op) & same_word(filter.op.name, input.op.name) then/if false then/
+FAULT_filter_register_not_forwarded_expect := $(PIPELINE_FAULT_EXPECT)
+
+FAULT_forwarding_register_removed := pipeline
+FAULT_forwarding_register_removed_sed := s/elsif forward.valid & forward.bank = bank_of(input.op.name)/elsif false \& forward.bank = bank_of(input.op.name)/
+FAULT_forwarding_register_removed_expect := $(PIPELINE_FAULT_EXPECT)
+
+FAULT_bank_bits_not_compared := pipeline
+FAULT_bank_bits_not_compared_sed := s/elsif forward.valid & forward.bank = bank_of(input.op.name)/elsif forward.valid/
+FAULT_bank_bits_not_compared_expect := $(PIPELINE_FAULT_EXPECT)
 
 FAULT_uncommitted_update_forwarded := pipeline
 FAULT_uncommitted_update_forwarded_sed := s/next_filter.entry := after;/if status = NO_BUFFER then next_filter.entry := accepted(seen, read.op.seq); else next_filter.entry := after; end;/
-FAULT_uncommitted_update_forwarded_expect := filter saw an entry that differs from the sequential model
+FAULT_uncommitted_update_forwarded_expect := $(PIPELINE_FAULT_EXPECT)
 
-FAULT_bank_bits_not_compared := pipeline
-FAULT_bank_bits_not_compared_sed := s/if read.op.valid & same_word(read.op.name, macro.op.name) then/if read.op.valid \& word_of(read.op.name) = word_of(macro.op.name) then/
-FAULT_bank_bits_not_compared_expect := filter saw an entry that differs from the sequential model
-
-FAULT_pass_skips_forwarding := pipeline
-FAULT_pass_skips_forwarding_sed := s/^  if macro.op.valid then$$/  if macro.op.valid \& macro.op.kind != PASS then/
-FAULT_pass_skips_forwarding_expect := filter saw an entry that differs from the sequential model
+FAULT_pass_op_forwarded := pipeline
+FAULT_pass_op_forwarded_sed := /-- filter register moves on to the forwarding register/,/next_forward.valid := true/s/if peer_op(filter.op) then/if filter.op.valid then/
+FAULT_pass_op_forwarded_expect := $(PIPELINE_FAULT_EXPECT)
 
 # verifiers
-$(MODEL_DIR)/%.c: model/murphi/%.m
+$(MODEL_DIR)/%.c: model/murphi/%.m mk/model.mk
 	@mkdir -p $(@D)
 	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found, install Debian's rumur"; exit 1; }
 	$(RUMUR) $(MODEL_RUMUR_FLAGS) --output $@ $<
