@@ -3,6 +3,7 @@ GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 EQCHECK ?= eqcheck
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 SIGNOFF ?= signoff
 THREADS ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -114,7 +115,10 @@ slice-doc-picture: $(SLICE_BUILD)/placed.odb flow/rce_slice/picture.tcl
 # eqcheck refuses links and inputs in its own folder, so it runs in the real
 # folder with its inputs one level down.
 SLICE_EQ := $(SLICE_REAL)/eqcheck
-slice-eqcheck: $(SLICE_EQ)/pass
+slice-equivalence: $(SLICE_EQ)/pass
+
+# the continuous integration's name for it
+slice-eqcheck: slice-equivalence
 
 $(SLICE_BUILD)/eq_reference.sum: FORCE
 	$(call stamp,$(SLICE_RTL))
@@ -155,6 +159,123 @@ slice-early: $(SLICE_BUILD)/placed.odb
 	@tail -1 $(SLICE_BUILD)/early.log
 
 # CI: placed slice, its proof and the early sign-off
-slice-ci: slice-place slice-eqcheck slice-early
+slice-ci: slice-place slice-equivalence slice-early
 
-.PHONY: slice-synth slice-floorplan slice-scan slice-place slice-picture slice-doc-picture slice-eqcheck slice-early slice-ci
+# clock tree, with the register file branch, then repair at both corners
+SLICE_PROCS_TCL := flow/rce_slice/procs.tcl tools/layout_hooks.tcl
+slice-cts: $(SLICE_BUILD)/repaired.odb
+
+$(SLICE_BUILD)/cts.sum: $(SLICE_BUILD)/placed.odb FORCE
+	$(call stamp,$< $(COMMON_TCL) $(SLICE_SDC) $(SLICE_PROCS_TCL) flow/rce_slice/cts.tcl)
+
+$(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/cts.sum
+	@rm -f $@
+	$(call run_stage,cts,$(SLICE_ENV) $(SLICE_LAYPNR) flow/rce_slice/cts.tcl)
+
+$(SLICE_BUILD)/repair.sum: $(SLICE_BUILD)/cts.odb FORCE
+	$(call stamp,$< $(COMMON_TCL) $(SLICE_SDC) $(SLICE_SHIFT_SDC) $(SLICE_PROCS_TCL) flow/rce_slice/repair.tcl flow/rce_slice/shift_hold.tcl)
+
+$(SLICE_BUILD)/repaired.odb: $(SLICE_BUILD)/repair.sum
+	@rm -f $@
+	$(call run_stage,repair,$(SLICE_ENV) $(SLICE_LAYPNR) flow/rce_slice/repair.tcl)
+	$(call run_stage,repair_shift,$(SLICE_ENV) INPUT=repaired_function OUTPUT=repaired $(SLICE_LAYPNR) flow/rce_slice/shift_hold.tcl)
+	@grep -h "shift mode" $(SLICE_BUILD)/repair_shift.log
+
+# global and detailed route
+slice-route: $(SLICE_BUILD)/routed.odb
+
+$(SLICE_BUILD)/groute.sum: $(SLICE_BUILD)/repaired.odb FORCE
+	$(call stamp,$< $(COMMON_TCL) $(SLICE_SDC) $(SLICE_PROCS_TCL) flow/rce_slice/groute.tcl)
+
+$(SLICE_BUILD)/groute.odb: $(SLICE_BUILD)/groute.sum
+	@rm -f $@
+	$(call run_stage,groute,$(SLICE_ENV) $(SLICE_LAYPNR) flow/rce_slice/groute.tcl)
+	@grep -h "global route" $(SLICE_BUILD)/groute.log
+
+$(SLICE_BUILD)/droute.sum: $(SLICE_BUILD)/groute.odb FORCE
+	$(call stamp,$< $(COMMON_TCL) $(SLICE_SDC) $(SLICE_PROCS_TCL) flow/rce_slice/droute.tcl)
+
+$(SLICE_BUILD)/routed.odb: $(SLICE_BUILD)/droute.sum
+	@rm -f $@
+	$(call run_stage,droute,$(SLICE_ENV) $(SLICE_LAYPNR) flow/rce_slice/droute.tcl)
+	@grep -h "detailed route" $(SLICE_BUILD)/droute.log
+
+# last misses on the routed slice
+slice-eco: $(SLICE_BUILD)/eco.odb
+
+$(SLICE_BUILD)/eco.sum: $(SLICE_BUILD)/routed.odb FORCE
+	$(call stamp,$< $(COMMON_TCL) $(SLICE_SDC) $(SLICE_SHIFT_SDC) $(SLICE_PROCS_TCL) flow/rce_slice/eco.tcl flow/rce_slice/shift_hold.tcl)
+
+$(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/eco.sum
+	@rm -f $@
+	$(call run_stage,eco,$(SLICE_ENV) $(SLICE_LAYPNR) flow/rce_slice/eco.tcl)
+	@grep -h "^eco:\|after the ECO" $(SLICE_BUILD)/eco.log
+	$(call run_stage,eco_shift,$(SLICE_ENV) INPUT=eco_function OUTPUT=eco $(SLICE_LAYPNR) flow/rce_slice/shift_hold.tcl)
+	@grep -h "shift mode" $(SLICE_BUILD)/eco_shift.log
+
+# fillers, then the final layout, netlist, constraints and parasitics
+slice-final: $(SLICE_BUILD)/final_summary.txt
+
+$(SLICE_BUILD)/fill.sum: $(SLICE_BUILD)/eco.odb FORCE
+	$(call stamp,$< $(COMMON_TCL) flow/rce_slice/fill.tcl)
+
+$(SLICE_BUILD)/fill.odb: $(SLICE_BUILD)/fill.sum
+	@rm -f $@
+	$(call run_stage,fill,$(SLICE_ENV) $(SLICE_LAYPNR) flow/rce_slice/fill.tcl)
+
+$(SLICE_BUILD)/final.sum: $(SLICE_BUILD)/fill.odb FORCE
+	$(call stamp,$< $(COMMON_TCL) $(SLICE_SDC) $(SLICE_PROCS_TCL) flow/rce_slice/final.tcl)
+
+$(SLICE_BUILD)/final_summary.txt: $(SLICE_BUILD)/final.sum
+	@rm -f $@
+	$(call run_stage,final,$(SLICE_ENV) $(SLICE_LAYPNR) flow/rce_slice/final.tcl)
+	@cat $@
+
+# GDS: the final DEF streamed with the cells' layouts; the register files have none
+SLICE_GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+slice-gds: $(SLICE_BUILD)/final.gds
+
+$(SLICE_BUILD)/gds.sum: $(SLICE_BUILD)/final_summary.txt FORCE
+	$(call stamp,$(SLICE_BUILD)/final.def flow/common/libs.tcl flow/rce_slice/gds.py)
+
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/gds.sum
+	@rm -f $@
+	$(call run_stage,gds,$(KLAYOUT) -zz -rd def=$(SLICE_BUILD)/final.def -rd out=$@ \
+	  -rd lefs="$(SLICE_LEFS)" -rd gds="$(SLICE_GDS_CELLS)" -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd empty="$(SLICE_MACROS)" -r flow/rce_slice/gds.py)
+
+SLICE_LEFS = $(shell echo 'source flow/common/libs.tcl; puts [concat $$tech_lef $$cell_lefs $$macro_lefs]' | tclsh)
+SLICE_MACROS = $(shell echo 'source flow/common/libs.tcl; puts $$macro_names' | tclsh)
+
+# hand-off views: abstract and one timing view per corner, each in a session of its own
+SLICE_CORNERS := slow typical fast
+SLICE_VIEW_SDC := constraints/rce_slice.views.sdc
+slice-views: $(SLICE_BUILD)/rce_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_BUILD)/rce_slice_$(corner).lib)
+
+$(SLICE_BUILD)/views.sum: $(SLICE_BUILD)/final_summary.txt FORCE
+	$(call stamp,$(SLICE_BUILD)/final.odb $(foreach corner,$(SLICE_CORNERS),$(SLICE_BUILD)/rce_slice_$(corner).spef) $(COMMON_TCL) $(SLICE_SDC) $(SLICE_VIEW_SDC) flow/rce_slice/views.tcl)
+
+$(SLICE_BUILD)/rce_slice_%.lib: $(SLICE_BUILD)/views.sum
+	@rm -f $@
+	$(call run_stage,views_$*,$(SLICE_ENV) CORNER=$* $(SLICE_LAYPNR) flow/rce_slice/views.tcl)
+
+$(SLICE_BUILD)/rce_slice.lef: $(SLICE_BUILD)/rce_slice_typical.lib
+
+# routed picture, and the small copy kept in the documents
+slice-routed-picture: $(SLICE_BUILD)/slice_routed.png
+
+$(SLICE_BUILD)/slice_routed.png: $(SLICE_BUILD)/final_summary.txt flow/rce_slice/picture.tcl
+	$(call run_stage,routed_picture,DEF=$(SLICE_BUILD)/final.def IMAGE=$@ WIRES=1 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/rce_slice/picture.tcl)
+
+slice-doc-routed-picture: $(SLICE_BUILD)/final_summary.txt flow/rce_slice/picture.tcl
+	@mkdir -p doc/images
+	$(call run_stage,doc_routed_picture,DEF=$(SLICE_BUILD)/final.def IMAGE=doc/images/rce_slice_routed.png WIRES=1 RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/rce_slice/picture.tcl)
+
+# the whole sign-off of the routed slice
+SLICE_SIGNOFF_OUT ?= $(BUILD)/signoff/rce_slice
+slice-signoff: $(SLICE_BUILD)/final.gds slice-views
+	$(call run_stage,signoff,$(SIGNOFF) run signoff/rce_slice.toml --out $(SLICE_SIGNOFF_OUT))
+	@tail -1 $(SLICE_BUILD)/signoff.log
+
+.PHONY: slice-synth slice-floorplan slice-scan slice-place slice-picture slice-doc-picture slice-equivalence slice-eqcheck slice-early slice-ci
+.PHONY: slice-cts slice-route slice-eco slice-final slice-gds slice-views slice-routed-picture slice-doc-routed-picture slice-signoff
