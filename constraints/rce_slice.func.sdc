@@ -17,7 +17,10 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 
 # port electrical
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without the drivers (port_drivers 0).
+if {![info exists port_drivers] || $port_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5.0 [all_outputs]
 
 # port budgets, counted from the mean clock arrival at the slice registers

@@ -35,16 +35,31 @@ proc macro_size {name} {
 # peer row
 # Banks 0 to 7 stand west to east on the south edge. The west macro of each pair
 # is mirrored so that both pin edges face the channel that the pair shares.
+#
+# The pins are 24 nm squares on M4 at the macro's edge, 48 nm from the
+# macro's supply bars. Where a vertical M5 track falls just inside that edge,
+# the router's vias into the pins break spacing to the bars and the route does
+# not close. Each pin edge is therefore moved to a set distance from the M5
+# tracks (offset 12 nm, pitch 48 nm): a mirrored macro's east edge 40 nm, and
+# an upright macro's west edge 24 nm, past a multiple of 48 nm.
+proc off_track {x residue} {
+  set nm [expr {round($x * 1000)}]
+  expr {($nm + ($residue - $nm % 48 + 48) % 48) / 1000.0}
+}
 lassign [macro_size [lindex $peers 0]] peer_width peer_height
-set channel [expr {0.048 * floor(($core_ux - $core_lx - 8 * $peer_width) / 4 / 0.048)}]
-puts [format "peer row: pin channels %.3f um" $channel]
+set channel [expr {0.048 * floor(($core_ux - $core_lx - 8 * $peer_width - 8 * 0.048) / 4 / 0.048)}]
 set x $core_lx
+set channels {}
 foreach {west east} $peers {
+  set x [expr {[off_track [expr {$x + $peer_width}] 40] - $peer_width}]
   place_macro -macro_name $west -location [list $x $core_ly] -orientation MY
-  set x [expr {$x + $peer_width + $channel}]
+  set west_edge [expr {$x + $peer_width}]
+  set x [off_track [expr {$west_edge + $channel}] 24]
+  lappend channels [format %.3f [expr {$x - $west_edge}]]
   place_macro -macro_name $east -location [list $x $core_ly] -orientation R0
   set x [expr {$x + $peer_width}]
 }
+puts "peer row: pin channels [join $channels {, }] um"
 
 # descriptor and free list
 # Both stand at the east edge with their pins facing west, the descriptor

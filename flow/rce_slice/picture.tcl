@@ -3,15 +3,20 @@ read_lef $tech_lef
 foreach file [concat $cell_lefs $macro_lefs] { read_lef $file }
 read_def $::env(DEF)
 
-# cells, macros and pins; the grid and signal wires are left out
+# cells, macros and pins; the grid is left out, and signal and clock wires too
+# unless WIRES is set
 # The display controls exist only in the window, so the view is drawn there.
 set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.1}]
+set wires [expr {[info exists ::env(WIRES)] && $::env(WIRES)}]
 gui::show [join [list \
   {gui::set_display_controls "*" visible false} \
   {gui::set_display_controls "Layers/*" visible true} \
   {gui::set_display_controls "Instances/*" visible true} \
   {gui::set_display_controls "Instances/Physical/*" visible false} \
   {gui::set_display_controls "Nets/*" visible false} \
+  [list gui::set_display_controls "Nets/Signal" visible $wires] \
+  [list gui::set_display_controls "Nets/Clock" visible $wires] \
+  [list gui::set_display_controls "Shape Types/Routing/*" visible $wires] \
   {gui::set_display_controls "Misc/Instances/*" visible true} \
   {gui::set_display_controls "Misc/Instances/Pins" visible false} \
   {gui::set_display_controls "Misc/Scale bar" visible true} \
