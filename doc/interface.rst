@@ -315,8 +315,9 @@ first cycle in which ``hdr_online`` is high. Each pulse is one credit. After tha
 one credit for each header taken. With no credit owed and no configuration op waiting, the credit for
 a header sampled at edge *e* is high after edge *e* + 1. Credits that cannot be given at once (while
 the first eight are given, or while an op waits) are owed and given one per cycle as soon as possible.
-The link must never have more than eight headers sent and not yet answered by a credit. A header sent
-without a credit is still taken, but configuration ops can then wait without bound.
+The first eight are given even while an op waits. The link must never have more than eight headers
+sent and not yet answered by a credit. A header sent without a credit is still taken, but
+configuration ops can then wait without bound.
 
 The result of a header sampled at edge *e* is on ``res_valid`` and ``res_data`` after edge *e* + 13,
 for every slice. The engine never stalls a header, so results leave in header order. In cycles with
@@ -522,7 +523,7 @@ A shorter pulse may or may not reset its domain and must not be applied.
 Core reset alone
 ----------------
 
-Within three cycles after ``rst_n`` falls, ``hdr_online``, ``hdr_credit`` and ``cmd_ready`` are low
+Within four cycles after ``rst_n`` falls, ``hdr_online``, ``hdr_credit`` and ``cmd_ready`` are low
 and stay low until initialization has ended. A header whose result is not out by the time the reset
 acts gives no result, so results may be missing for headers sampled up to 16 edges before ``rst_n``
 falls. Every posted receive, queued post and free-list handle is lost, every connection is closed and
@@ -535,17 +536,18 @@ SLVERR until ``hdr_online`` is high again. Other register accesses work througho
 AXI reset alone
 ---------------
 
-Within three ``clk`` cycles after ``axi_rst_n`` falls, ``axi_awready``, ``axi_wready``,
-``axi_arready``, ``axi_bvalid``, ``axi_rvalid`` and ``cmd_ready`` are low. An access in progress gets
-no response. Every context is disabled, keeping its slice field, so headers get NO_CONTEXT and
-posts are dropped until software enables the context again, while returns are still routed by the
-kept slice field. Every posted receive in every slice is flushed, including posts accepted before
-``cmd_ready`` fell. CONTROL and the SLVERR counter are cleared. ``hdr_online``, the credits, the peer
-table, the free lists and the other counters are unaffected, and ``axi_clk`` keeps running.
-``cmd_ready`` rises within four cycles after ``axi_rst_n`` rises. The slave takes requests again
-within three ``axi_clk`` cycles after ``axi_rst_n`` rises or, if a peer op was outstanding at the
-reset, once its result has returned and been discarded, which is at most 14 ``axi_clk`` cycles after
-its handshake.
+Within four ``clk`` cycles after ``axi_rst_n`` falls ``cmd_ready`` is low, and within five ``clk``
+cycles ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low
+(the AXI registers change only at ``axi_clk`` edges). An access in progress gets no response.
+Every context is disabled, keeping its slice field, so headers get NO_CONTEXT and posts are dropped
+until software enables the context again, while returns are still routed by the kept slice field.
+Every posted receive in every slice is flushed, including posts accepted before ``cmd_ready`` fell.
+CONTROL and the SLVERR counter are cleared. ``hdr_online``, the credits, the peer table, the free
+lists and the other counters are unaffected, and ``axi_clk`` keeps running. ``cmd_ready`` rises
+within four cycles after ``axi_rst_n`` rises. The slave takes requests again within six
+``axi_clk`` cycles after ``axi_rst_n`` rises or, if a peer op was outstanding at the reset, once its
+result has returned and been discarded, which is at most 14 ``axi_clk`` cycles after its handshake,
+whichever is later.
 
 Joint reset
 -----------

@@ -467,10 +467,11 @@ Resets
 ======
 
 ``rst_n`` (core) and ``axi_rst_n`` (AXI domain) are asynchronous, active low, and are synchronized in
-the ``clk`` domain by two-flop synchronizers (``rce_reset_sync``). Every flop resets synchronously,
-since the ASAP7 scan flops have no reset pin. Every clock gate's enable therefore includes its
-domain's reset, so that gated registers see an edge while their reset is asserted. The slices
-receive a registered copy of the synchronized core reset.
+the ``clk`` domain by two-flop synchronizers (``rce_reset_sync``). The core synchronizer is followed
+by a third register stage that makes one copy for each spine unit, so that its first stage feeds a
+single flop. Every flop resets synchronously, since the ASAP7 scan flops have no reset pin. Every
+clock gate's enable therefore includes its domain's reset, so that gated registers see an edge while
+their reset is asserted. The slices receive a registered copy of the unit copy in their column.
 
 A core reset alone clears the pipeline, the match arrays, command queues and free lists, the spine's
 credit counts (back to 38 per slice) and owed header credits, and the clk-domain counters. It drops
@@ -487,13 +488,23 @@ pipeline keeps running and headers get NO_CONTEXT until software enables their c
 A joint reset does both, also clears the context slice fields and resets the divider toggle, and
 ends with the AXI-domain reset stretched as described under clocking.
 
+The reset latencies of the interface document follow from these stages. A core reset reaches the
+spine units' copies at the third ``clk`` edge after ``rst_n`` falls, so ``hdr_online``, ``hdr_credit``
+and ``cmd_ready`` are low after the fourth. An AXI reset passes the two synchronizer stages and the
+divider's reset register, so ``cmd_ready`` is low after the fourth edge and the AXI handshake and
+response registers after the next ``clk_axi`` edge, the fourth or fifth ``clk`` edge. After
+``axi_rst_n`` rises, the AXI registers leave reset at the fourth or fifth ``clk`` edge, the slave is
+enabled one ``clk_axi`` edge later if no op is outstanding, and it takes a waiting request two
+``clk_axi`` edges after that, at the eleventh ``clk`` edge at the latest.
+
 The minimum lengths in the interface document (eight ``clk`` cycles for each reset port) are
-derived as follows. The synchronizer takes two edges to assert, and its release may take one edge
-more when the input changes close to an edge. One more edge carries the registered reset into the
-slices. The remaining cycles give at least four ``clk`` edges, which are two ``clk_axi`` edges
-whatever the divider's phase, so the AXI side always sees a core reset (and completes an outstanding
-op with SLVERR) and the AXI registers always see their own reset. Every flop needs only one edge with
-its reset asserted, because the clock gates open during reset.
+derived as follows. Register stages after the synchronizer delay the reset but do not shorten it,
+and only the synchronizer's assertion and release, each of which may take one edge more when the
+input changes close to an edge, can cut it. Eight cycles therefore keep every reset copy asserted for
+at least six ``clk`` edges, which are three ``clk_axi`` edges whatever the divider's phase, so the
+AXI side always sees a core reset (and completes an outstanding op with SLVERR) and the AXI
+registers always see their own reset. Every flop needs only one edge with its reset asserted,
+because the clock gates open during reset.
 
 Modes
 =====
