@@ -49,9 +49,21 @@
       "tb/rce_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.g_slice[0].u_slice",
     "plusargs": [
+      "+test=cases",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=limits",
+      "+test=config",
+      "+test=peer_traffic",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=reset_phase +verilator+rand+reset+2",
       "+test=workload"
     ]
   },

@@ -56,8 +56,20 @@
       "tb/rce_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
+      "+test=cases",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=limits",
+      "+test=config",
+      "+test=peer_traffic",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=reset_phase +verilator+rand+reset+2",
       "+test=workload"
     ]
   },
