@@ -25,28 +25,30 @@ checks.
      - serious
      - The match search runs beside the filter and the window commits only with a match or a reserved
        handle. NO_BUFFER leaves the entry unchanged.
-     - case r1_no_buffer_retransmit, Murphi pipeline model
+     - case r1_no_buffer_retransmit, case murphi_no_buffer_forward, bench run test=limits, Murphi
+       window model
    * - R2
      - With eight credits and a three-cycle credit loop, withholding a single credit still left the
        link enough to send every cycle, so a peer access waiting for an empty input cycle never ran.
      - serious
      - While an op waits no credit is returned. The link runs dry within eight headers, the op takes
        the first empty cycle and the owed credits are repaid. The worst-case response is stated.
-     - bench run test=peer_workload, with credit loops of 1 and 8 cycles
+     - bench run test=peer_traffic, with credit loops of 3 and 8 cycles
    * - R3
      - A 33rd post to a full slice waited at the head of a single command queue and dropped
        ``cmd_ready``, so returns for other slices waited behind it until those ran out of handles.
      - serious
      - Each slice has a two-entry command queue, returns are taken at once and the spine keeps a
        post credit count per slice.
-     - case s2_post_overflow_drop
+     - case s2_post_overflow_drop, bench run test=limits
    * - R4
      - With the free list empty, a return and a pop met in one cycle. Either the pop found no handle
        although one existed, or it read a macro word in the cycle of its write.
      - serious
      - Head and tail words in flops, whole-word macro writes, reads only of words written a cycle
        earlier, and a bypass from tail to head while the list is short.
-     - case r4_free_list_order, bench run test=free_list (macro model gives X on a same-cycle read)
+     - case r4_free_list_order, bench run test=limits (0 to 5 handles; the macro model gives X on a
+       same-cycle read)
    * - R5
      - Software read a connection, headers moved its base on, and software wrote the old entry back
        to clear the count. The base went back, later packets were OUT_OF_WINDOW and old duplicates
@@ -54,8 +56,8 @@ checks.
      - serious
      - Peer writes are field-masked read-modify-write ops in the filter stage (OPEN, CLOSE,
        CLEAR_COUNT, READ), ordered with the headers.
-     - bench run test=peer_ops. The case format has no op line, so the model test
-       test_ops_keep_window_moved_by_headers covers the rule.
+     - bench runs test=config and test=random (CLEAR_COUNT and READ among headers on the same
+       connection), model test test_ops_keep_window_moved_by_headers
    * - R6
      - Sequence 101 arrived before 100 on one connection with two posts for one tag, and 101 took the
        older post.
@@ -69,22 +71,23 @@ checks.
      - serious
      - ``clk_axi`` is forwarded on ``axi_clk``, which clocks the AXI master, and the AXI budgets count
        from that pin. The reset of the AXI registers is settled by S3.
-     - bench run test=resets (joint reset from a random start, released in both ``clk`` phases),
-       gate-level simulation from random states
+     - bench run test=reset_phase (joint reset from a random start, released in both ``clk``
+       phases), sign-off's gate-level simulation from random states
    * - R8
      - The match-free count and the free-list pointers started at random values. Their load enables
        never rose during a minimum-length reset, so their gated clocks never ticked and they stayed
        unreset.
      - serious
      - Every clock gate's enable includes its domain's synchronous reset.
-     - bench run test=resets at minimum length, four-state simulation after reset
+     - bench run test=reset_phase at minimum length from a random start, and the same run in the
+       four-state simulator
    * - R9
      - A core reset alone with the link holding five credits: the link spent them during reset and
        initialization and the headers vanished, while an idle link kept eight and received eight more.
      - serious
      - ``hdr_online`` is low from a core reset until initialization ends, the link holds no credits
        while it is low, and headers that arrive anyway are dropped and counted.
-     - bench run test=resets (core reset with the link holding 0, 3 and 8 credits)
+     - bench run test=core_reset (link holding 0, 3 and 8 credits)
    * - R10
      - A peer read was injected and a core reset followed before its result returned, so RVALID never
        rose. In another case an AXI reset fell during a peer write and the late result answered the
@@ -92,19 +95,19 @@ checks.
      - serious
      - The AXI side answers an op cut off by a core reset with SLVERR. Every op carries an epoch bit
        that flips at each AXI reset, and stale results are dropped.
-     - bench run test=resets (each reset in every cycle of a peer read and a peer write)
+     - bench runs test=core_reset and test=axi_reset (each reset at 36 delays into a peer read and
+       a peer write)
    * - R11
      - (3,200 + 2,583) um² on a 108 x 103 um core is 52% before scan, the clock tree and repair, which
        add 8 to 24% on this kit, so the routed slice would reach 55 to 60%.
      - serious
-     - The core is sized from the routed area, about 12,200 um² (114 x 107 um), and the die is near
-       500 x 246 um.
-     - flow: utilization check on the routed slice
+     - The core is sized from the routed area. With 36 match entries the slice's core is 106.7 x
+       99.4 um and the die 487 x 239 um.
+     - floorplan check (``make check-floorplan``) on the routed slice
    * - R12
      - The peer rows at the north and south edges draw about 2.6 W/mm² from the macros alone. Scaled
        from a drop of 2.7% at 1.6 W/mm² with 50 um bumps, the top would need about 2.6% against a 2%
-       share, while a slice's own drop
-       is near 0.2%.
+       share, while a slice's own drop is near 0.2%.
      - serious
      - The 3% is shared as 0.5% in the slice and 2.5% at the top. Bumps on a 40 um pitch are modelled
        over their pad area, with rows over the peer strips.
@@ -116,20 +119,21 @@ checks.
      - minor
      - The advance is defined at the fast corner, at least 30 ps there, and registers that drive a
        macro pin directly are not LVT or SLVT.
-     - sign-off hold at FF, flat timing, flow: hold-buffer area check
+     - sign-off hold at FF, flat timing (``make flat-timing``), the slice flow's check that registers
+       driving a macro pin are RVT
    * - R14
      - The 122 pins of a 17-bit AXI4-Lite port fill 98% of the M5 slots under a 12 um channel.
      - minor
      - The AXI pins are spread under the column-0 south slice, with their wires running north on M7
        over it.
-     - flow: pin side check
+     - floorplan check (pin sides)
    * - R15
      - The west input and east output registers sit on a 540 ps tree, so a 500 ps ideal-clock budget
        leaves outputs 88 ps short and inputs 113 ps short of hold.
      - not accepted
      - The port budgets count from the mean clock arrival at the registers, so the insertion cancels.
        The I/O registers are clocked at that mean arrival.
-     - sign-off clock and SDC checks at the top, flat timing
+     - sign-off clock and SDC checks at the top, flat timing (``make flat-timing``)
    * - S1
      - A context was handed to a new consumer while receives posted by the previous one were still in
        the match arrays, so the new consumer's headers matched stale descriptors. Receives also
@@ -137,21 +141,22 @@ checks.
      - serious
      - A FLUSH command removes the receives of one context or of all, in every slice and queue.
        Software flushes before reusing a context, and an AXI reset flushes everything.
-     - case s1_flush_context_reuse, bench run test=resets (AXI reset flush)
+     - case s1_flush_context_reuse, bench runs test=random and test=axi_reset (AXI reset flush)
    * - S2
      - With the spine stalling on a post beyond the credits, more than ``MATCH_DEPTH`` + 2 posts to
        one slice stopped the whole command stream, returns included.
      - serious
      - At most ``MATCH_DEPTH`` + 2 posts are outstanding per slice. Further posts are dropped and
        counted, and returns never wait behind posts.
-     - case s2_post_overflow_drop
+     - case s2_post_overflow_drop, bench run test=limits
    * - S3
      - With the gate held open through a joint reset (the first fix of R7), ``clk_axi`` ran at the
        full 900 MHz, twice its timed rate, while the AXI registers were in reset.
      - serious
      - The gate stays closed during a joint reset. After the toggle is released the AXI-domain reset
        is held for four more ``clk_axi`` edges, so the AXI registers reset on a clock at its timed rate.
-     - bench run test=resets (``axi_clk`` period checked through every reset)
+     - bench run test=reset_phase; every run checks that ``axi_clk`` is never faster than half the
+       ``clk`` rate
    * - S4
      - During an AXI reset ``cmd_ready`` stayed high while the context table was being cleared, so
        commands were routed by half-cleared entries. Clearing the slice fields on an AXI reset alone
@@ -159,11 +164,12 @@ checks.
      - serious
      - ``cmd_ready`` is low during an AXI reset, the slice fields are cleared only when both resets
        are asserted, and returns are routed by the slice field even for a disabled context.
-     - case s4_return_disabled_context, bench run test=resets (``cmd_ready`` during an AXI reset)
+     - case s4_return_disabled_context, bench runs test=limits and test=axi_reset (``cmd_ready``
+       during an AXI reset)
    * - S5
      - Two AXI resets in quick succession flipped the epoch twice, so the result of an op issued before
        the first reset carried the current epoch again and answered a new access.
      - serious
      - After an AXI reset the AXI ready signals stay low until any outstanding op has returned and
        been discarded, or a core reset has cleared it.
-     - bench run test=resets (two short AXI resets with a peer op outstanding)
+     - bench run test=axi_reset (two short AXI resets with a peer op outstanding, six variants)

@@ -1,0 +1,22 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
+slice_place_plan_growth,rce_slice,placed,0.0998,0.0,0.0235,gpl 0.0998,not routed,2320.8,runs/rce_slice_first_place.rst
+slice_place_outline,rce_slice,placed,0.0895,0.0,0.0235,gpl 0.0991; grt probe 6 tracks,not routed,2324.8,runs/rce_slice_first_place.rst
+slice_place_depth36_trial,rce_slice,placed,0.0709,0.0,0.0235,gpl <0.1,not routed,2678.1,runs/rce_slice_match_depth.rst
+slice_early_1,rce_slice,placed (early sign-off),,,,,,,runs/rce_slice_early.rst
+slice_grid_m5_2p7,rce_slice,placed,0.0895,0.0,0.0235,gpl 0.0991; grt probe 4 tracks,not routed,2324.8,runs/rce_slice_grid.rst
+slice_early_ports_scratch,rce_slice,placed (early sign-off; scratch config with port entries),,,,,,,runs/rce_slice_early.rst
+slice_early_2,rce_slice,placed (early sign-off),,,,,,,runs/rce_slice_early.rst
+top_place_chain_end_in_slice,rce_top,placed,-0.1476,-1.5144,0.0221,,not routed,,runs/rce_top_first_place.rst
+top_place_spine_chain_ends,rce_top,placed,0.0303,0.0,0.0223,gpl 0.0998,not routed,2014,runs/rce_top_first_place.rst
+slice_eqcheck_x,rce_slice,placed (equivalence no answer 421 s),,,,,,,runs/rce_slice_eqcheck_x.rst
+slice_place_depth36_2305,rce_slice,placed,0.0602,0.0,0.0235,gpl <0.1; grt probe 4 tracks,not routed,2747.8,runs/rce_slice_outline_fixed.rst
+slice_place_depth36_2311,rce_slice,placed,0.1026,0.0,0.0236,gpl <0.1; grt probe 2 tracks,not routed,2720.6,runs/rce_slice_outline_fixed.rst
+top_place_slice_111x104,rce_top,placed,0.0303,0.0,0.0234,gpl 0.0999,not routed,2022,runs/rce_top_first_place.rst
+slice_route_first,rce_slice,detailed route (first; peer pin access),0.0955,0.0,-0.0001,0,604,2942.6,runs/rce_slice_route.rst
+slice_route_pins_off_track,rce_slice,final (ECO rerouted 1 net),0.0516,0.0,0.0032,0,0,2942.6,runs/rce_slice_route.rst
+slice_signoff_1,rce_slice,final (whole sign-off: shift hold -15.5 ps SS; 6 ports without buffer),0.0570,0.0,-0.0155,0,0,2942.6,runs/rce_slice_route.rst
+slice_route_final,rce_slice,final (port buffers; shift hold pass; V4/M5 keep-outs at peer pins),0.1483,0.0,0.0124,0,0,2993.2,runs/rce_slice_route.rst
+top_route_standin,rce_top,final (stand-in slice views),0.0303,0.0,0.0277,grt 0 edges short (41 tracks over adjusted capacity),0,2230,runs/rce_top_htree_route.rst
+top_route_slice_views_margin10,rce_top,final (slice views 00:10; hold margins 5 and 2 ps at cts and grt; flow session SS+FF),0.1528,0.0,0.0112,grt 0 edges short,0,2873,runs/rce_top_htree_route.rst
+top_route_slice_views_2203hold,rce_top,final (SS/FF worst; 2203 hold buffers),0.1228,0.0,0.0106,grt 0 edges short,0,2838,runs/rce_top_htree_route.rst
+top_route_final_0100,rce_top,final + flat timing (SS setup 114.3 ps; FF hold 3.0 ps; flat SS +116.5/+24.3 FF +332.6/+2.9),0.1143,0.0,0.0030,grt 0 edges short (87 tracks over adjusted capacity on 85 edges),0,2801,runs/rce_top_htree_route.rst
