@@ -3,7 +3,7 @@ TOP_BUILD := $(BUILD)/rce_top
 TOP_JSON := designs/rce_top.json
 TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_JSON)"))["files"]))')
 TOP_SDC := constraints/rce_top.func.sdc
-TOP_THREADS ?= 4
+TOP_THREADS ?= 6
 TOP_LAYPNR := laypnr -threads $(TOP_THREADS) -exit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
@@ -12,6 +12,7 @@ export PLATFORM_DIR
 # The stand-in Liberty times the slice's ports at their budgets for the flow alone. Sign-off is given the
 # stand-in LEF without it, so that paths into the slice stay unjudged rather than judged by a guess.
 SLICE_LIB ?= $(wildcard $(BUILD)/rce_slice/rce_slice_slow.lib)
+SLICE_FAST_LIB ?= $(wildcard $(BUILD)/rce_slice/rce_slice_fast.lib)
 SLICE_LEF ?= $(wildcard $(BUILD)/rce_slice/rce_slice.lef)
 SLICE_PLACED_DEF ?= $(wildcard $(BUILD)/rce_slice/placed.def)
 SLICE_STUB := $(TOP_BUILD)/slice_stub
@@ -19,7 +20,8 @@ SLICE_STUB_LEF := $(SLICE_STUB)/rce_slice.lef
 TOP_SLICE_LEF := $(or $(SLICE_LEF),$(SLICE_STUB_LEF))
 TOP_SLICE_LIB := $(or $(SLICE_LIB),$(SLICE_STUB)/rce_slice_budgets.lib)
 TOP_STUB_DEP := $(if $(and $(SLICE_LEF),$(SLICE_LIB)),,$(SLICE_STUB_LEF))
-TOP_STAGE_ENV = TOP_OUT=$(TOP_BUILD) SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) THREADS=$(TOP_THREADS)
+TOP_STAGE_ENV = TOP_OUT=$(TOP_BUILD) SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) SLICE_FAST_LIB=$(if $(SLICE_LIB),$(SLICE_FAST_LIB)) \
+  THREADS=$(TOP_THREADS)
 
 $(SLICE_STUB_LEF): scripts/slice_abstract.py rtl/rce_slice.sv rtl/rce_pkg.sv $(SLICE_PLACED_DEF)
 	mkdir -p $(SLICE_STUB)
@@ -39,16 +41,73 @@ $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/floorplan.odb flow/rce_top/pdn.tcl
 $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/pdn.odb flow/rce_top/scan.tcl
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/scan.odb flow/rce_top/place.tcl flow/rce_top/stitch.tcl
 
-$(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/pdn.odb $(TOP_BUILD)/scan.odb $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/%.odb:
-	$(TOP_STAGE_ENV) $(TOP_LAYPNR) flow/rce_top/$(if $(filter placed,$*),place,$*).tcl \
-	  > $(TOP_BUILD)/$*.log 2>&1 || { tail -40 $(TOP_BUILD)/$*.log; exit 1; }
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/placed.odb flow/rce_top/cts.tcl flow/rce_top/htree.tcl
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/rce_top/route.tcl
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/rce_top/eco.tcl
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb flow/rce_top/final.tcl
+
+# The slice's views are followed by a stamp of their checksums, never named as prerequisites, so that no top
+# target runs the slice's own rules.
+$(TOP_BUILD)/slice_views.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(SLICE_FAST_LIB) > $@.new 2>&1; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+TOP_STAGES := floorplan pdn scan placed cts route eco final
+$(addprefix $(TOP_BUILD)/,$(addsuffix .odb,$(TOP_STAGES))): $(TOP_BUILD)/%.odb: $(TOP_STUB_DEP) $(TOP_BUILD)/slice_views.sum
+	@start=$$(date +%s); $(TOP_STAGE_ENV) $(TOP_LAYPNR) flow/rce_top/$(if $(filter placed,$*),place,$*).tcl \
+	  > $(TOP_BUILD)/$*.log 2>&1; status=$$?; echo "$* $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/$*.time; \
+	  if [ $$status -ne 0 ]; then tail -40 $(TOP_BUILD)/$*.log; exit 1; fi
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-pdn: $(TOP_BUILD)/pdn.odb
 top-place: $(TOP_BUILD)/placed.odb
+top-cts: $(TOP_BUILD)/cts.odb
+top-route: $(TOP_BUILD)/route.odb
+top-eco: $(TOP_BUILD)/eco.odb
+top-final: $(TOP_BUILD)/final.odb
 
 top-bumps: $(TOP_BUILD)/pdn.odb scripts/bumps.py
 	python3 scripts/bumps.py $(TOP_BUILD)/pdn.def -o signoff/rce_top.bumps.toml
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-bumps
+# GDS: the routed top with the cells' and the slices' layouts
+# KLayout reads the DEF through a run-time copy of the kit's technology file that names every LEF by its full
+# path, since the kit's copy names them relative to the flow's folder and vias would be lost.
+TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(wildcard $(PLATFORM_DIR)/lef/fakeregfile_*.lef) $(abspath $(TOP_SLICE_LEF))
+TOP_GDS_IN = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(BUILD)/rce_slice/final.gds
+
+$(TOP_BUILD)/klayout.lyt: $(TOP_BUILD)/final.odb
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TOP_LEFS),<lef-files>$(lef)</lef-files>)|' \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $@
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_BUILD)/klayout.lyt $(TOP_BUILD)/slice_views.sum
+	@start=$$(date +%s); cd $(TOP_BUILD) && GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=rce_top -rd in_def=final.def \
+	  -rd in_files="$(abspath $(TOP_GDS_IN))" -rd seal_file= -rd out_file=final.gds -rd layer_map= \
+	  -rd tech_file=klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
+	  > gds.log 2>&1; status=$$?; echo "gds $$(( $$(date +%s) - start )) s" | tee gds.time; \
+	  if [ $$status -ne 0 ] || grep -q ERROR gds.log; then tail -20 gds.log; rm -f final.gds; exit 1; fi
+
+top-gds: $(TOP_BUILD)/final.gds
+
+# picture of the routed top, and its small copy in the documents
+$(TOP_BUILD)/top_routed.png: $(TOP_BUILD)/final.odb flow/rce_top/picture.tcl
+	DEF=$(TOP_BUILD)/final.def SLICE_LEF=$(TOP_SLICE_LEF) IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/rce_top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
+
+top-picture: $(TOP_BUILD)/top_routed.png
+
+top-doc-picture: $(TOP_BUILD)/final.odb flow/rce_top/picture.tcl
+	@mkdir -p doc/images
+	DEF=$(TOP_BUILD)/final.def SLICE_LEF=$(TOP_SLICE_LEF) IMAGE=doc/images/rce_top_routed.png RESOLUTION=0.4 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/rce_top/picture.tcl > $(TOP_BUILD)/doc_picture.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/doc_picture.log; exit 1; }
+
+# whole sign-off of the top, in the background while working: it takes long
+TOP_SIGNOFF_JOBS ?= 4
+top-signoff: $(TOP_BUILD)/final.gds
+	@start=$$(date +%s); $(SIGNOFF) run -j $(TOP_SIGNOFF_JOBS) signoff/rce_top.toml > $(TOP_BUILD)/signoff.log 2>&1; status=$$?; \
+	  echo "signoff $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/signoff.time; tail -3 $(TOP_BUILD)/signoff.log; exit $$status
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-final top-gds top-picture top-doc-picture top-signoff top-bumps
