@@ -15,7 +15,7 @@ ci:
 	$(call ci_step,top sources and bench,$(SIGNOFF) run signoff/rce_top.toml --only $(CI_ONLY))
 	$(call ci_step,reference model,python3 -m pytest -q model)
 	$(call ci_step,slice through placement,$(MAKE) --no-print-directory slice-place THREADS=$(CI_THREADS))
-	$(call ci_step,slice equivalence,$(MAKE) --no-print-directory slice-eqcheck THREADS=$(CI_THREADS))
+	$(call ci_step,slice equivalence,$(MAKE) --no-print-directory slice-equivalence THREADS=$(CI_THREADS))
 	$(call ci_step,slice early sign-off,$(MAKE) --no-print-directory slice-early THREADS=$(CI_THREADS))
 	$(call ci_step,top through placement,$(MAKE) --no-print-directory top-place TOP_THREADS=$(CI_THREADS))
 	$(call ci_step,top early sign-off,$(SIGNOFF) run signoff/rce_top.toml --early $(BUILD)/rce_top/placed.def -D slice=$(BUILD)/rce_top/slice_stub)

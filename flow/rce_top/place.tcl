@@ -22,6 +22,9 @@ set density 0.50
 global_placement -density $density
 source flow/rce_top/stitch.tcl
 
+# a buffer at every port that switches
+buffer_ports
+
 # timing-driven placement from the stitched netlist
 global_placement -timing_driven -density $density -skip_initial_place
 estimate_parasitics -placement

@@ -3,21 +3,32 @@ source flow/common/checks.tcl
 set out $::env(TOP_OUT)
 set slice_lef $::env(SLICE_LEF)
 set slice_lib [expr {[info exists ::env(SLICE_LIB)] ? $::env(SLICE_LIB) : ""}]
+set slice_fast_lib [expr {[info exists ::env(SLICE_FAST_LIB)] && $::env(SLICE_FAST_LIB) ne "" ? $::env(SLICE_FAST_LIB) : $slice_lib}]
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
-# kit views at the slow corner, then the slice's abstract and, once built, its timing view
+# kit views at the slow and fast corners, then the slice's abstract and its timing views
+# Both corners are loaded so that repairs see hold at the fast one. The stand-in slice has one view for both.
 proc read_top_views {} {
-    read_libraries {SS}
+    read_libraries {SS FF}
     read_lef $::slice_lef
     if {$::slice_lib ne ""} {
-        read_liberty $::slice_lib
+        read_liberty -corner ss $::slice_lib
+        read_liberty -corner ff $::slice_fast_lib
     }
+}
+
+# functional constraints with the scan enable left free
+# Shift paths then get hold repair too, and the scan enable's own net is buffered, which repairs skip while
+# it is a constant.
+proc read_flow_constraints {} {
+    read_sdc_checked constraints/rce_top.func.sdc
+    unset_case_analysis [get_ports scan_en]
 }
 
 proc read_stage {name} {
     read_top_views
     read_db $::out/$name.odb
-    read_sdc_checked constraints/rce_top.func.sdc
+    read_flow_constraints
     source $::platform_dir/setRC.tcl
     set_dont_use $::dont_use_cells
 }

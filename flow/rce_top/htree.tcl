@@ -1,0 +1,331 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set tree_master [$db findMaster BUFx16f_ASAP7_75t_R]
+set clock_net [[$block findBTerm clk] getNet]
+
+proc microns {value} {
+    ord::dbu_to_microns $value
+}
+
+proc pin_xy {term} {
+    lassign [$term getAvgXY] found x y
+    if {!$found} {
+        error "[[$term getInst] getName]/[[$term getMTerm] getName] has no pin shape"
+    }
+    list [microns $x] [microns $y]
+}
+
+# a tree buffer centred on a node, named after the net it drives
+# Instances and nets never share a name, since a SPEF node such as NET:3 would then be read as a pin.
+proc tree_buffer {x y input output} {
+    set master $::tree_master
+    set inst [odb::dbInst_create $::block $master [$output getName]_buffer]
+    set width [microns [$master getWidth]]
+    set height [microns [$master getHeight]]
+    $inst setLocation [ord::microns_to_dbu [expr {$x - $width / 2}]] [ord::microns_to_dbu [expr {$y - $height / 2}]]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    lappend ::tree_buffers $inst
+    return $inst
+}
+
+proc tree_net {name} {
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+# taps: the slices' clock pins
+set taps {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rce_slice"} continue
+    set term [$inst findITerm clk]
+    if {[$term getNet] ne $clock_net} {
+        error "[$inst getName]/clk is not on the clk net"
+    }
+    lappend taps [list $inst {*}[pin_xy $term]]
+}
+if {[llength $taps] != 8} {
+    error "the H-tree needs 8 slice taps, found [llength $taps]"
+}
+
+# nodes from the taps
+# Columns are the taps' x positions, west to east. The spine's mid line lies halfway between the south and
+# north rows of taps, which the mirrored north row keeps at equal distance from it.
+set columns [lsort -real -unique [lmap tap $taps { format %.3f [lindex $tap 1] }]]
+if {[llength $columns] != 4} {
+    error "the slice taps stand in [llength $columns] columns, not 4"
+}
+set tap_ys [lsort -real [lmap tap $taps { lindex $tap 2 }]]
+set spine_y [expr {([lindex $tap_ys 0] + [lindex $tap_ys end]) / 2}]
+set quarters [list [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}] \
+    [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]]
+set centre_x [expr {([lindex $quarters 0] + [lindex $quarters 1]) / 2}]
+set port_box [[lindex [$clock_net getBTerms] 0] getBBox]
+set port_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set port_y [microns [$port_box yMax]]
+puts [format "htree: port (%.3f %.3f), centre (%.3f %.3f), quarters %.3f %.3f, columns %s" \
+    $port_x $port_y $centre_x $spine_y {*}$quarters $columns]
+
+# sinks that stay behind the tree: every clock pin on clk but the slices'
+set sinks {}
+foreach term [$clock_net getITerms] {
+    if {[[[$term getInst] getMaster] getName] eq "rce_slice"} continue
+    lappend sinks $term
+}
+
+# trunk up the centre channel on M7
+set tree_buffers {}
+set trunk [tree_net clk_htree_trunk]
+set row_height [microns [$tree_master getHeight]]
+tree_buffer $port_x [expr {$port_y + 4.0 + $row_height}] $clock_net $trunk
+set_net_routing -layers M7 [get_nets clk_htree_trunk]
+
+# centre to the quarter points on M6
+set half [tree_net clk_htree_half]
+tree_buffer $centre_x $spine_y $trunk $half
+set_net_routing -layers M6 [get_nets clk_htree_half]
+
+# quarter points to the column centres on M6
+set column_nets {}
+foreach quarter $quarters index {0 1} {
+    set net [tree_net clk_htree_quarter_$index]
+    tree_buffer $quarter $spine_y $half $net
+    set_net_routing -layers M6 [get_nets clk_htree_quarter_$index]
+    lappend column_nets $net $net
+}
+
+# column centres: M7 legs to the two slices
+foreach column $columns net $column_nets index {0 1 2 3} {
+    foreach tap $taps {
+        lassign $tap inst x y
+        if {abs($x - $column) > 0.01} continue
+        regexp {g_slice\\?\[(\d+)\\?\]} [$inst getName] -> slice
+        set leg [tree_net clk_tap_$slice]
+        set side [expr {$y < $spine_y ? -1 : 1}]
+        tree_buffer $column [expr {$spine_y + $side * $row_height}] $net $leg
+        set term [$inst findITerm clk]
+        $term disconnect
+        $term connect $leg
+        set_net_routing -layers M7 [get_nets clk_tap_$slice]
+    }
+}
+
+proc nearest_column {term} {
+    lassign [pin_xy $term] x y
+    set nearest 0
+    foreach column $::columns index {0 1 2 3} {
+        if {abs($x - $column) < abs($x - [lindex $::columns $nearest])} {
+            set nearest $index
+        }
+    }
+    return $nearest
+}
+
+# divider gate on a branch of its own
+# The gate is clocked from the end of the trunk, ahead of the H-tree's branches, because the clk_axi tree
+# behind it is deeper than a column's tree. The branch is then delayed with the column roots, so that the clk_axi
+# registers arrive with the clk registers. The forwarded axi_clk port gets a buffer of its own, because
+# its wire to the south edge would otherwise load the gate's weak output.
+set divider_pin [lindex [get_property [get_clocks clk_axi] sources] 0]
+set divider [$block findInst [get_full_name [get_cells -of_objects $divider_pin]]]
+set divider_clock [$divider findITerm CLK]
+set divider_net [tree_net clk_divider]
+tree_buffer $centre_x [expr {$spine_y - $row_height}] $trunk $divider_net
+$divider_clock disconnect
+$divider_clock connect $divider_net
+set sinks [lmap term $sinks { if {$term eq $divider_clock} continue; set term }]
+
+set forwarded [[$divider findITerm GCLK] getNet]
+if {[llength [$forwarded getBTerms]]} {
+    set gated [tree_net clk_axi_root]
+    foreach term [$forwarded getITerms] {
+        $term disconnect
+        $term connect $gated
+    }
+    lassign [pin_xy [$divider findITerm GCLK]] x y
+    set port_buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_R] clk_axi_port_buffer]
+    $port_buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $port_buffer setPlacementStatus PLACED
+    [$port_buffer findITerm A] connect $gated
+    [$port_buffer findITerm Y] connect $forwarded
+    lappend tree_buffers $port_buffer
+}
+
+# port registers
+# The header, command and result registers are clocked at the mean arrival, which their port budgets count
+# from. They and the clock gates in front of them hang on roots of their own, so that they can be balanced
+# apart from the rest of their column.
+set port_sinks {}
+set budgeted [get_ports {hdr_* cmd_* res_*}]
+set port_pins [concat [get_fanout -from $budgeted -endpoints_only -flat] [get_fanin -to $budgeted -startpoints_only -flat]]
+foreach pin $port_pins {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    set term [$inst findITerm CLK]
+    set driver [[$term getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set term [[$driver getInst] findITerm CLK]
+    }
+    dict set port_sinks $term 1
+}
+
+# spine registers and clock gates to the roots of their column
+# Each column centre drives up to four roots: registers, clock gates, port registers and the clock gates in
+# front of port registers. Gates and registers hang apart, so that the registers behind the gates can be
+# balanced against the others by delaying the faster root.
+set roots_by_name {}
+foreach term $sinks {
+    set column [nearest_column $term]
+    set gate [string match ICG* [[[$term getInst] getMaster] getName]]
+    set kind [expr {[dict exists $port_sinks $term] ? ($gate ? "port_gates" : "ports") : ($gate ? "gates" : "spine")}]
+    set name clk_${kind}_$column
+    if {![dict exists $roots_by_name $name]} {
+        set offset [dict get {spine 3.0 gates 6.0 ports 9.0 port_gates 12.0} $kind]
+        set root [tree_net $name]
+        tree_buffer [expr {[lindex $columns $column] + $offset}] $spine_y [lindex $column_nets $column] $root
+        dict set roots_by_name $name $root
+    }
+    $term disconnect
+    $term connect [dict get $roots_by_name $name]
+}
+set local_roots [dict values $roots_by_name]
+if {[llength [$clock_net getITerms]] != 1} {
+    error "clk still drives [llength [$clock_net getITerms]] pins besides the tree"
+}
+
+# legal places for the tree buffers, kept through the later steps
+detailed_placement
+foreach inst $tree_buffers {
+    $inst setPlacementStatus FIRM
+}
+puts "htree: [llength $tree_buffers] buffers, [llength $sinks] spine clock pins on [llength $local_roots] roots, [dict size $port_sinks] of them for port registers"
+
+# local trees of the spine
+# Every clock gate's output gets a tree of its own, as a gated net that is not listed is left unbuffered.
+# The tree builder takes the nets in the order given, so the deepest gates go first: each tree is then
+# built knowing the latency of the trees behind its sinks.
+proc gate_depth {inst} {
+    set depth 0
+    while {1} {
+        set net [[$inst findITerm CLK] getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            return $depth
+        }
+        set inst [$driver getInst]
+        incr depth
+    }
+}
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+        lappend gated_nets [list [gate_depth $inst] [$gated getName]]
+    }
+}
+set local_nets [lmap entry [lsort -integer -decreasing -index 0 $gated_nets] { lindex $entry 1 }]
+lappend local_nets {*}[lmap net $local_roots { $net getName }]
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -clk_nets $local_nets -root_buf BUFx12f_ASAP7_75t_R \
+    -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+    -max_skew 25 -apply_ndr none
+set_propagated_clock [all_clocks]
+
+
+
+# roots held back to the slices' port registers
+# The slice's Liberty view gives the latency from its clock pin to its latest register at the sharpest
+# clock edge, which stands for its port registers: the earliest sinks are the register files, whose clocks
+# are advanced on purpose. Each root is delayed until the mean arrival of the registers behind it is within
+# half a delay step of the latest root, or of the slices' port registers if these come later. All of it is
+# measured at the slow corner, the first one loaded.
+set balance_scene [[lindex [sta::scenes] 0] name]
+proc arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene $::balance_scene $pin]
+    if {![regexp {\((?:clk|clk_axi) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clock arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+proc registers_behind {net} {
+    set found {}
+    foreach term [$net getITerms] {
+        if {[$term getIoType] ne "INPUT"} continue
+        set inst [$term getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            lappend found {*}[registers_behind [[$inst findITerm GCLK] getNet]]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            set output [lindex [lmap other [$inst getITerms] { if {[$other isOutputSignal]} { set other } else continue }] 0]
+            lappend found {*}[registers_behind [$output getNet]]
+        } elseif {[regexp {^(SDF|DFF)} $master]} {
+            lappend found "[$inst getName]/[[$term getMTerm] getName]"
+        }
+    }
+    return $found
+}
+
+proc mean_behind {net} {
+    set times [lmap name [registers_behind $net] { arrival [get_pins $name] }]
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+proc slice_port_latency {} {
+    if {$::slice_lib eq ""} { return 0.0 }
+    set file [open $::slice_lib]
+    set text [read $file]
+    close $file
+    if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\s*\([^)]*\)\s*\{\s*values\s*\(\s*"\s*([0-9.]+)} $text -> latency]} {
+        return 0.0
+    }
+    if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+        set latency [expr {$latency * 1000.0}]
+    }
+    return $latency
+}
+
+estimate_parasitics -placement
+set delay_master BUFx4_ASAP7_75t_R
+set tap_times [lmap tap $taps { arrival [get_pins "[[lindex $tap 0] getName]/clk"] }]
+set slice_latency [slice_port_latency]
+set roots {}
+foreach net [concat $local_roots [list $divider_net]] {
+    if {![llength [registers_behind $net]]} {
+        error "htree: no register behind [$net getName]"
+    }
+    lappend roots [[$net getFirstOutput] getInst]
+}
+set means [lmap root $roots { mean_behind [[$root findITerm Y] getNet] }]
+set target [tcl::mathfunc::max {*}$means [expr {[tcl::mathop::+ {*}$tap_times] / 8.0 + $slice_latency}]]
+puts [format "htree: taps %.1f to %.1f ps, slice port latency %.1f ps, target %.1f ps" \
+    [tcl::mathfunc::min {*}$tap_times] [tcl::mathfunc::max {*}$tap_times] $slice_latency $target]
+foreach root $roots mean $means {
+    set added 0
+    while {$added < 12} {
+        set before $mean
+        set net [[$root findITerm Y] getNet]
+        set buffer [insert_buffer -buffer_cell $delay_master -net [get_nets [$net getName]] \
+            -buffer_name clk_delay -net_name [$root getName]_delay]
+        estimate_parasitics -placement
+        set mean [mean_behind [[$root findITerm Y] getNet]]
+        if {$mean > $target + ($mean - $before) / 2} {
+            remove_buffers [list [get_full_name $buffer]]
+            estimate_parasitics -placement
+            set mean [mean_behind [[$root findITerm Y] getNet]]
+            break
+        }
+        incr added
+    }
+    puts [format "htree: %s mean %.1f ps after %d delay buffers" [$root getName] $mean $added]
+}
+
+# the tree kept as built
+detailed_placement
+foreach inst $tree_buffers {
+    set_dont_touch [get_cells [$inst getName]]
+}
+set_dont_touch [get_nets {clk clk_htree_* clk_tap_* clk_divider}]
