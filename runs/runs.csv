@@ -8,7 +8,7 @@ slice_early_ports_scratch,rce_slice,placed (early sign-off; scratch config with 
 slice_early_2,rce_slice,placed (early sign-off),,,,,,,runs/rce_slice_early.rst
 top_place_chain_end_in_slice,rce_top,placed,-0.1476,-1.5144,0.0221,,not routed,,runs/rce_top_first_place.rst
 top_place_spine_chain_ends,rce_top,placed,0.0303,0.0,0.0223,gpl 0.0998,not routed,2014,runs/rce_top_first_place.rst
-slice_eqcheck_x,rce_slice,placed (equivalence no answer 421 s),,,,,,,runs/rce_slice_eqcheck_x.rst
+slice_equivalence_x,rce_slice,placed (equivalence no answer 421 s),,,,,,,runs/rce_slice_equivalence_x.rst
 slice_place_depth36_2305,rce_slice,placed,0.0602,0.0,0.0235,gpl <0.1; grt probe 4 tracks,not routed,2747.8,runs/rce_slice_outline_fixed.rst
 slice_place_depth36_2311,rce_slice,placed,0.1026,0.0,0.0236,gpl <0.1; grt probe 2 tracks,not routed,2720.6,runs/rce_slice_outline_fixed.rst
 top_place_slice_111x104,rce_top,placed,0.0303,0.0,0.0234,gpl 0.0999,not routed,2022,runs/rce_top_first_place.rst

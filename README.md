@@ -75,7 +75,7 @@ both levels and the floorplan check. Other targets:
 
 | target | does |
 |---|---|
-| `make bench` | the testbench's eleven runs in the two-state simulator (`make bench-poppy`: four-state) |
+| `make bench` | the testbench's eleven runs in the two-state simulator (the four-state target is in `tools/README.rst`) |
 | `make model` | the Murphi models (needs Debian's `rumur`; not part of CI) |
 | `make slice-views`, `make top-final` | each level through routing, GDS and hand-off views |
 | `make signoff` | both levels rebuilt to GDS, the sign-off command on each, flat timing and the clock check |
