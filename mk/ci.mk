@@ -2,6 +2,7 @@
 # both levels, and the floorplan targets
 CI_THREADS ?= 4
 CI_ONLY := lock,design,bench
+CI_SLICE_ONLY := $(CI_ONLY),mutants
 SIGNOFF ?= signoff
 
 define ci_step
@@ -11,7 +12,7 @@ endef
 
 ci:
 	@mkdir -p $(BUILD)
-	$(call ci_step,slice sources and bench,$(SIGNOFF) run signoff/rce_slice.toml --only $(CI_ONLY))
+	$(call ci_step,slice sources and bench,$(SIGNOFF) run signoff/rce_slice.toml --only $(CI_SLICE_ONLY))
 	$(call ci_step,top sources and bench,$(SIGNOFF) run signoff/rce_top.toml --only $(CI_ONLY))
 	$(call ci_step,reference model,python3 -m pytest -q model)
 	$(call ci_step,slice through placement,$(MAKE) --no-print-directory slice-place THREADS=$(CI_THREADS))

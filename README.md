@@ -69,7 +69,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's source and bench checks on both levels, the reference model's tests,
+It runs the sign-off command's source and bench checks on both levels and its mutant check on the slice, the reference model's tests,
 the slice through placement with its equivalence proof, the top through placement, early sign-off of
 both levels and the floorplan check. Other targets:
 
