@@ -21,3 +21,4 @@ top_route_slice_views_margin10,rce_top,final (slice views 00:10; hold margins 5 
 top_route_slice_views_2203hold,rce_top,final (SS/FF worst; 2203 hold buffers),0.1228,0.0,0.0106,grt 0 edges short,0,2838,runs/rce_top_htree_route.rst
 top_route_final_0100,rce_top,final + flat timing (SS setup 114.3 ps; FF hold 3.0 ps; flat SS +116.5/+24.3 FF +332.6/+2.9),0.1143,0.0,0.0030,grt 0 edges short (87 tracks over adjusted capacity on 85 edges),0,2801,runs/rce_top_htree_route.rst
 slice_mutants_1,rce_slice,mutants (48 caught or hung of 50 not proved; 2 survivors),,,,,,,runs/rce_slice_mutants.rst
+top_mutants_1,rce_top,mutants (all draw 24 of 30 caught, 80% against 85%; 12 survivors),,,,,,,runs/rce_top_mutants.rst

@@ -1,0 +1,40 @@
+Top mutants, first run on the passing testbench
+===============================================
+
+``signoff run signoff/rce_top.toml --only mutants`` on commit 5ec9eed took
+943 s, with a proof step that grew past 24 GB. It missed the bar of the draw
+over all modules: 24 of 30 caught (80%, at least 85% needed). The control draw
+met its bar.
+
+=========  ======  ======  ====  ========
+draw       drawn   caught  hung  survived
+=========  ======  ======  ====  ========
+all        30      20      4     6
+control    20      11      3     6
+=========  ======  ======  ====  ========
+
+The survivors, each of which wants a better test:
+
+===  =======  ==========================================================================
+no.  draw     change
+===  =======  ==========================================================================
+9    all      ``rce_egress.sv`` 123, counter reset of the high halves stuck inactive
+10   all      ``rce_ctx_table.sv`` 45, slice fields not cleared by the joint reset
+11   all      ``rce_axi_regs.sv`` 269, bit 0 of the counter select stuck at 0
+13   all      ``rce_desc_store.sv`` 85, bit 31 of a flop-held descriptor word in slice 6
+21   all      ``rce_top.sv`` 138, the AXI synchronizer's output stuck low in the joint reset
+29   all      ``rce_match_array.sv``, bit 19 of an inserted ignore mask stuck at 1 in slice 1
+90   control  ``rce_desc_store.sv`` 38, the descriptor write always enabled in slice 6
+91   control  ``rce_ctx_table.sv`` 45, slice fields set to 7 instead of 0 by the joint reset
+93   control  ``rce_match_array.sv`` 149, no insertion into one entry's context in slice 3
+94   control  ``rce_egress.sv`` 123, counter reset of the high halves inverted
+101  control  ``rce_free_list.sv`` 108, bit 6 of the read pointer reset to 1 in slice 6
+102  control  bank 2 write-mask bit 0 of the register-file model in slice 3
+===  =======  ==========================================================================
+
+Most survivors sit in one copy of the slice (the draw picks an instance) or in
+reset values that the runs never read back after a joint reset: the slice
+fields of the context table and the counters' high halves. Tests that read
+every context entry and every counter after a joint reset, and traffic that
+reaches entries 32 to 35 and the upper free-list words in every slice, are the
+next step. The check stays open in ``signoff/pending``.
