@@ -14,6 +14,7 @@ from pathlib import Path
 
 ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 REPEATER = re.compile(r"^(BUF|INV|HB|CKINV)\w*x\w*_ASAP7|^TAPCELL_ASAP7")
+PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)\w*_ASAP7")
 EPSILON = 1e-6
 
 # utilization of the slice core: cells, taps and macros over the core, by stage
@@ -331,9 +332,10 @@ def check_top(findings, layout):
     findings.check(not uncovered, "keep-outs: a placement blockage covers every channel",
                    f"keep-outs: channels with no placement blockage over them: {', '.join(uncovered)}")
     channel_boxes = [(left, bottom, right, top) for left, right in channels for bottom, top in rows]
-    logic = [name for name, part in layout.cells().items() if not REPEATER.match(part["master"])
+    logic = [name for name, part in layout.cells().items()
+             if not REPEATER.match(part["master"]) and not PHYSICAL.match(part["master"])
              and any(overlap(part["box"], box) for box in channel_boxes)]
-    findings.check(not logic, "keep-outs: the channels hold repeaters alone",
+    findings.check(not logic, "keep-outs: the channels hold repeaters, fill and taps alone",
                    f"keep-outs: {len(logic)} logic cells stand in the channels, such as {', '.join(logic[:4])}")
     under = [name for name, part in layout.cells().items() for box in (part["box"] for part in placed.values())
              if overlap(part["box"], box, TOP_SLICE_KEEPOUT)]

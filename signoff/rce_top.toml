@@ -39,6 +39,12 @@ synth = "build/rce_top/synth.v"
 def = "build/rce_top/$stage.def"
 gds = "build/rce_top/final.gds"
 
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_arprot[0]",
+  "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]"]
+reason = "the AXI port ignores address bits 1:0 and wdata[29:24], and allows unprivileged reads, so ARPROT[0] has no use"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -16,12 +16,21 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # die mesh
 # M7 straps are kept sparse because M7 also carries the top's signals and the clock legs. A whole number
-# of strap pairs to a slice column, starting 2 um into it, keeps every strap off the slice edges. M8 and M9
-# are dense, so that each 16 um bump pad covers two M9 straps of its rail.
+# of strap pairs to a slice column, starting 2 um into it, keeps every strap off the slice edges.
 set m7_pitch [expr {0.002 * floor($column_pitch / floor($column_pitch / 10.8) / 0.002)}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2 - 0.544}] -pitch $m7_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+
+# A second M7 pair straddles each slice's centre line, 0.4 um apart so that the slice's clock leg runs
+# between them. The drop analysis draws a block's current from the middle of each of its supply pins, and
+# the M6 run from the nearest regular strap to that point held most of the drop.
+set centre_gap 0.4
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing $centre_gap -pitch $column_pitch \
+    -offset [expr {$slice_width / 2 - 0.272 - $centre_gap / 2}] -starts_with POWER
+
+# M8 and M9 carry power alone: 2 um straps, the widest the deck allows, 1.2 um apart, so that each 16 um
+# bump pad covers two or three M9 straps of its rail
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
