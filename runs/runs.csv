@@ -22,3 +22,5 @@ top_route_slice_views_2203hold,rce_top,final (SS/FF worst; 2203 hold buffers),0.
 top_route_final_0100,rce_top,final + flat timing (SS setup 114.3 ps; FF hold 3.0 ps; flat SS +116.5/+24.3 FF +332.6/+2.9),0.1143,0.0,0.0030,grt 0 edges short (87 tracks over adjusted capacity on 85 edges),0,2801,runs/rce_top_htree_route.rst
 slice_mutants_1,rce_slice,mutants (48 caught or hung of 50 not proved; 2 survivors),,,,,,,runs/rce_slice_mutants.rst
 top_mutants_1,rce_top,mutants (all draw 24 of 30 caught, 80% against 85%; 12 survivors),,,,,,,runs/rce_top_mutants.rst
+top_grid_ir_0300,rce_top,final (M7 centre pair over each slice; M8/M9 2 um on 6.4 um; IR VDD 1.63% VSS 1.73%; 1698 hold buffers),0.0962,0.0,0.0029,grt 0 edges short (114 tracks over adjusted capacity on 112 edges),0,2876,runs/rce_top_ir.rst
+top_flat_0332,rce_top,flat timing and clock check on the 02:46 layout (func SS +131.9/+12.6 FF +333.8/+2.9; clk insertion 551.1 ps skew 77.9 ps; clk_axi insertion 534.3 ps; taps 1.9 ps),0.1319,0.0,0.0029,,,,runs/rce_top_ir.rst

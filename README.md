@@ -20,20 +20,20 @@ named there. `runs/runs.csv` has every run.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | slice setup +146.5 ps SS; top setup +114.3 ps SS | slice: sign-off run 3 (`runs/rce_slice_signoff.rst`); top: `runs/rce_top_htree_route.rst` |
-| hold (FF, 8 ps uncertainty) | met | slice +11.8 ps; top +3.0 ps | same runs |
-| flat timing, both levels, extracted | met at SS and FF | setup +116.5 ps SS, hold +2.9 ps FF | `make flat-timing`, `runs/rce_top_htree_route.rst` |
+| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | slice setup +146.5 ps SS; top alone +96.2 ps SS | slice: sign-off run 3 (`runs/rce_slice_signoff.rst`); top: layout of 02:46 (`runs/rce_top_ir.rst`) |
+| hold (FF, 8 ps uncertainty) | met | slice +11.8 ps; top alone +2.9 ps | same runs |
+| flat timing, both levels, extracted | met at SS and FF, both modes | func setup +131.9 ps SS, hold +2.9 ps FF; shift hold +2.9 ps FF | `make flat-timing` on the 02:46 layout |
 | throughput | 900 Mpps | 900.1 Mpps | bench run `test=workload` |
 | latency | 14 cycles at most, equal for every slice | 13 cycles, equal | bench run `test=workload` |
 | slice utilization | 52% | 53.1% (routed) | slice sign-off run 3 |
 | channels between slices | 12 um at most | 11.664 um | `runs/rce_top_first_place.rst` |
-| slice tap arrival spread | 20 ps or less | 3.9 ps SS, 3.7 ps FF | `runs/rce_top_htree_route.rst` |
-| insertion delay | 595 ps to a core flop, 714 ps through the divider | `make clock-check` | `runs/rce_top_htree_route.rst` |
-| flat skew | 100 ps or less | `make clock-check` | `runs/rce_top_htree_route.rst` |
-| SLVT share | 25% at most per level | slice 0% (RVT 93.3%, LVT 6.7%) | `runs/rce_slice_route.rst` |
-| hold buffers | under 8% of cell area | slice 3.2%, spine 4.0% | `runs/rce_slice_route.rst`, `runs/rce_top_htree_route.rst` |
-| static IR drop | 0.5% slice, 2.5% top | not yet measured by sign-off (needs the power run) | `signoff/pending` |
-| cells | about 24,000 per slice, 204,000 in all | 17,382 placed per slice, 12,425 spine cells placed | slice sign-off run 3, top placement |
+| slice tap arrival spread | 20 ps or less | 1.9 ps SS, 2.2 ps FF | `make clock-check` on the 02:46 layout |
+| insertion delay | 595 ps to a core flop, 714 ps through the divider | 551.1 ps (`clk`), 534.3 ps (`clk_axi`) at SS | same |
+| flat skew | 100 ps or less | 77.9 ps over all `clk` flops at SS | same |
+| SLVT share | 25% at most per level | slice 0% (RVT 93.3%, LVT 6.7%); top not measured | `runs/rce_slice_route.rst` |
+| hold buffers | under 8% of cell area | slice 3.2%; spine 4.0% on the layout of 00:56 (1,698 buffers on the 02:46 layout, share not measured) | `runs/rce_slice_route.rst`, `runs/rce_top_htree_route.rst` |
+| static IR drop | 0.5% slice, 2.5% top | top 1.63% VDD, 1.73% VSS; slice not yet measured with the passing workload | `runs/rce_top_ir.rst` |
+| cells | about 24,000 per slice, 204,000 in all | 17,382 placed per slice, 20,212 placed at the top | slice sign-off run 3, `runs/rce_top_htree_route.rst` |
 
 The slice is smaller than the estimate at every match depth that the specification allows, so the
 depth is 36, the nearest (`runs/rce_slice_match_depth.rst`). Figures that rest on the register files'
@@ -89,7 +89,13 @@ their versions are listed in `tools/README.rst`.
 
 Each open check stands in `signoff/pending` with its figure. Main ones:
 
-- Mutants, gate-level simulation, power and IR drop at both levels wait for whole sign-off runs on the
-  current RTL.
-- The top's whole sign-off run has not passed yet.
-- Slice utilization is 53.1% against the specified 52%.
+- The top's mutant draw catches 80% of the mutants over all modules, below the bar of 85%
+  (`runs/rce_top_mutants.rst`); the slice's passes.
+- Gate-level simulation at both levels and the slice's power and IR drop have not been run on the
+  current RTL and layout.
+- The top's DRC on the current layout has not finished; an earlier partial run showed markers.
+- Equivalence and RTL checks at the top compare the slices' scan inputs, which the chains rewire after
+  synthesis; the sign-off command has no entry for inner pins, so these stand as tool items.
+- Slice utilization is 53.1% against the specified 52%. SLVT share and hold-buffer share are not yet
+  checked by a script of the project's own.
+- No whole `make signoff` run has finished.
