@@ -38,3 +38,16 @@ fields of the context table and the counters' high halves. Tests that read
 every context entry and every counter after a joint reset, and traffic that
 reaches entries 32 to 35 and the upper free-list words in every slice, are the
 next step. The check stays open in ``signoff/pending``.
+
+Follow-up
+---------
+
+The testbench was then extended: every slice fills its whole match array
+with every ignore-mask bit exercised and checks every descriptor, cycles more
+than 320 handles through its free list, and every context entry and counter is
+read back after a joint reset. Run on the mutated design that the check wrote,
+with the new testbench, mutants 13, 29, 91 and 93 are caught. Still surviving:
+9 and 94 (only a counter past 65,535 events shows its high half), 90 (the
+write registers hold the same value either way, so it may change no output),
+10, 11, 21, 101 and 102. The mutant check has not been run again on the new
+testbench, so the figure above stands.
