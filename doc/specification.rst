@@ -616,8 +616,11 @@ their supply pins are on M6. The top joins them through M7.
 
 The static IR-drop limit of 3% is shared between the levels because their drops add: 0.5% inside a
 slice and 2.5% at the top. Macros are counted at 1.2 mW for each 128x64 and 1.0 mW for each smaller
-one (estimates, since the macro views have no power data), which is 11.6 mW per slice and 92.8 mW
-for the die. A slice's peer row (114 x 33.6 um, 9.6 mW) draws about 2.5 W/mm² from the macros
+one (estimates), which is 11.6 mW per slice and 92.8 mW for the die. The kit's register-file views
+carry placeholder energies (1.345 pJ at each edge of both clock pins) and leakage, which at 900 MHz come to about
+5 mW a macro on top of those figures. Sign-off therefore reads copies of the views without power data
+(``make macro-views``), so that each macro counts at the estimate alone. Timing uses the views
+unchanged. A slice's peer row (114 x 33.6 um, 9.6 mW) draws about 2.5 W/mm² from the macros
 alone, at the north and south edges of the die, so rows of bumps are placed over the peer strips.
 
 Test

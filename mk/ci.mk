@@ -12,6 +12,7 @@ endef
 
 ci:
 	@mkdir -p $(BUILD)
+	$(call ci_step,register-file views for sign-off,$(MAKE) --no-print-directory macro-views macro-views-selftest)
 	$(call ci_step,slice sources and bench,$(SIGNOFF) run signoff/rce_slice.toml --only $(CI_SLICE_ONLY))
 	$(call ci_step,top sources and bench,$(SIGNOFF) run signoff/rce_top.toml --only $(CI_ONLY))
 	$(call ci_step,reference model,python3 -m pytest -q model)

@@ -63,6 +63,7 @@ clock-check-tight:
 signoff:
 	@mkdir -p $(BUILD)/rce_top
 	@failed=""; \
+	$(MAKE) --no-print-directory macro-views || failed="$$failed macro-views"; \
 	$(MAKE) --no-print-directory $(SLICE_SIGNOFF_TARGETS) || failed="$$failed slice-layout"; \
 	$(MAKE) --no-print-directory top-gds top-picture || failed="$$failed top-layout"; \
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/rce_slice.toml > $(BUILD)/rce_top/signoff_rce_slice.log 2>&1 || failed="$$failed signoff:rce_slice"; \
