@@ -273,7 +273,7 @@ slice-doc-routed-picture: $(SLICE_BUILD)/final_summary.txt flow/rce_slice/pictur
 
 # the whole sign-off of the routed slice
 SLICE_SIGNOFF_OUT ?= $(BUILD)/signoff/rce_slice
-slice-signoff: $(SLICE_BUILD)/final.gds slice-views
+slice-signoff: $(SLICE_BUILD)/final.gds slice-views macro-views
 	$(call run_stage,signoff,$(SIGNOFF) run signoff/rce_slice.toml --out $(SLICE_SIGNOFF_OUT))
 	@tail -1 $(SLICE_BUILD)/signoff.log
 

@@ -106,7 +106,7 @@ top-doc-picture: $(TOP_BUILD)/final.odb flow/rce_top/picture.tcl
 
 # whole sign-off of the top, in the background while working: it takes long
 TOP_SIGNOFF_JOBS ?= 4
-top-signoff: $(TOP_BUILD)/final.gds
+top-signoff: $(TOP_BUILD)/final.gds macro-views
 	@start=$$(date +%s); $(SIGNOFF) run -j $(TOP_SIGNOFF_JOBS) signoff/rce_top.toml > $(TOP_BUILD)/signoff.log 2>&1; status=$$?; \
 	  echo "signoff $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/signoff.time; tail -3 $(TOP_BUILD)/signoff.log; exit $$status
 
