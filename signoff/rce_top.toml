@@ -16,17 +16,23 @@ sdc = ["constraints/rce_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/rce_top.shift.sdc"]
 
+# The kit's register-file views hold placeholder clock energies and leakage, about 5 mW a macro at
+# 900 MHz. The specification sets each macro's power instead (macro_mw), so sign-off reads copies
+# without power data, made by `make macro-views`. Their timing is the kit's.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
+lib = { slow = "build/macro_views/fakeregfile_128x64.lib", typical = "build/macro_views/fakeregfile_128x64.lib", fast = "build/macro_views/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["rtl/macros/fakeregfile_32x46.sv"]
+lib = { slow = "build/macro_views/fakeregfile_32x46.lib", typical = "build/macro_views/fakeregfile_32x46.lib", fast = "build/macro_views/fakeregfile_32x46.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
+lib = { slow = "build/macro_views/fakeregfile_64x64.lib", typical = "build/macro_views/fakeregfile_64x64.lib", fast = "build/macro_views/fakeregfile_64x64.lib" }
 
 [[macro]]
 name = "rce_slice"
@@ -45,11 +51,13 @@ names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "ax
   "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]"]
 reason = "the AXI port ignores address bits 1:0 and wdata[29:24], and allows unprivileged reads, so ARPROT[0] has no use"
 
+# The slices' scan inputs are tied low in the RTL and joined to the chains in layout. With scan_en low no
+# slice register reads them, which the slice's own equivalence check proves, so they are held low here.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "g_slice*.u_slice/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched after global placement, and the RTL ties scan_out low"
+reason = "the chains are stitched after global placement, and the RTL ties scan_out and the slices' scan inputs low"
 
 [[crossing]]
 scheme = "synchroniser"
