@@ -14,9 +14,11 @@ set_dont_use $dont_use_cells
 # first placement with 36 match entries: the routed cells, estimated as the
 # synthesized ones with the scan flops' growth, 4% for repair in placement and 6%
 # more for the clock tree, hold and timing repair, with the taps and macros at
-# 52% utilization and the height about 0.94 of the width. The estimate is
-# printed again at every run.
-set core_width 106.704
+# 52% utilization and the height about 0.94 of the width. The first routed slice
+# filled 53.1% of a 106.704 um wide core, so the width gained 3.024 um (seven
+# 0.432 um steps of the top's grid) for about 51.6%. The estimate is printed
+# again at every run.
+set core_width 109.728
 set core_height 99.360
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
