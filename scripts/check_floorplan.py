@@ -189,6 +189,8 @@ def scan_steps(layout, net_of, net, through_blocks, end_net, depth=16, known=Non
         bare = pin.replace("\\", "")
         if bare == "SI" and master.startswith("SDF"):
             direct.append(("flop", component, "QN"))
+        elif bare == "D" and master.startswith("DLL"):
+            direct.append(("latch", component, "Q"))
         elif component in through_blocks and re.fullmatch(r"scan_in\[\d+\]", bare):
             direct.append(("block", component, bare.replace("scan_in", "scan_out")))
         elif bare == "A" and REPEATER.match(master):
@@ -215,7 +217,7 @@ def trace_chains(findings, layout, count, through_blocks):
         if start not in pin_nets or end not in pin_nets:
             findings.check(False, "", f"chains: port {start} or {end} is missing or unconnected")
             continue
-        net, flops, blocks, seen, fault = pin_nets[start], 0, [], set(), None
+        net, flops, blocks, kinds, seen, fault = pin_nets[start], 0, [], [], set(), None
         while net != pin_nets[end]:
             if net in seen:
                 fault = "loops back on itself"
@@ -227,6 +229,7 @@ def trace_chains(findings, layout, count, through_blocks):
                 break
             kind, component, output = steps[0]
             flops += kind == "flop"
+            kinds.append(kind)
             if kind == "block":
                 blocks.append(f"{component}/{output.replace('scan_out', 'chain ')}")
             if (component, output) not in net_of:
@@ -236,7 +239,7 @@ def trace_chains(findings, layout, count, through_blocks):
         if fault:
             findings.check(False, "", f"chains: chain {chain} from {start} {fault}")
             continue
-        lengths[chain] = (flops, blocks)
+        lengths[chain] = (flops, blocks, kinds)
     return lengths
 
 
@@ -385,13 +388,24 @@ def main():
     chains = len([name for name in layout.pins if re.fullmatch(r"scan_in\[\d+\]", name)])
     findings.check(chains == level["chains"], f"chains: {chains} scan inputs", f"chains: {chains} scan inputs, the plan has {level['chains']}")
     if len(lengths) == level["chains"]:
-        counts = [flops for flops, _ in lengths.values()]
+        counts = [flops for flops, _, _ in lengths.values()]
         findings.check(True, f"chains: {len(lengths)} chains traced, {min(counts)} to {max(counts)} flops of this level each", "")
         if options.level == "rce_top":
-            wrong = [f"chain {chain}: {blocks_passed}" for chain, (_, blocks_passed) in lengths.items()
+            wrong = [f"chain {chain}: {blocks_passed}" for chain, (_, blocks_passed, _) in lengths.items()
                      if len(blocks_passed) != 2 or any(not re.search(rf"g_slice\\?\[{chain // 2}\\?\]", entry) for entry in blocks_passed)]
             findings.check(not wrong, "chains: each passes two chains of slice i/2",
                            f"chains: each top chain must pass two chains of slice i/2; {'; '.join(wrong[:4])}")
+            # a lockup latch on the spine side of each change of clock branch, into the slice and out of it
+            def latched(kinds):
+                kinds = [kind for kind in kinds if kind != "buffer"]
+                if "block" not in kinds:
+                    return False
+                first = kinds.index("block")
+                last = len(kinds) - 1 - kinds[::-1].index("block")
+                return first > 0 and kinds[first - 1] == "latch" and last + 1 < len(kinds) and kinds[last + 1] == "latch"
+            unlatched = [f"chain {chain}" for chain, (_, _, kinds) in lengths.items() if not latched(kinds)]
+            findings.check(not unlatched, "lockups: a latch on each chain's way into and out of its slice",
+                           f"lockups: no latch right before or after the slice on {', '.join(unlatched[:4])}")
 
     low, high = level["layers"]
     routing_settings(findings, options.settings or level["settings"], low, high)

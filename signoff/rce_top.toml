@@ -53,6 +53,11 @@ reason = "the AXI port ignores address bits 1:0 and wdata[29:24], and allows unp
 
 # The slices' scan inputs are tied low in the RTL and joined to the chains in layout. With scan_en low no
 # slice register reads them, which the slice's own equivalence check proves, so they are held low here.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain enters or leaves a slice, added by the stitching after global placement"
+
 [[inserted]]
 hold = { scan_en = 0, "g_slice*.u_slice/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -262,7 +262,7 @@ proc registers_behind {net} {
         } elseif {[regexp {^(BUF|INV|HB)} $master]} {
             set output [lindex [lmap other [$inst getITerms] { if {[$other isOutputSignal]} { set other } else continue }] 0]
             lappend found {*}[registers_behind [$output getNet]]
-        } elseif {[regexp {^(SDF|DFF)} $master]} {
+        } elseif {[regexp {^(SDF|DFF|DLL)} $master]} {
             lappend found "[$inst getName]/[[$term getMTerm] getName]"
         }
     }

@@ -4,6 +4,11 @@
 # keep the slice's port budgets off the long wires to the south pins. Each column's spine flops are cut west
 # to east into the segments of its four chains and walked in bands of one row pitch. SDFH has only QN, so
 # every link inverts the shifted data.
+#
+# Where a chain enters or leaves a slice it changes clock branch, from the spine's local tree to the slice's
+# tap or back. A lockup latch there, open while the clock is low, holds the shifted bit for half a cycle, so
+# that the skew between the branches can't break shift hold. The latches take clk ungated, since a spine flop
+# beside them may be on clk_axi, and the tree builder gives them a place on the spine's local tree.
 set block [ord::get_db_block]
 set band 2.16
 
@@ -76,6 +81,18 @@ proc connect_slice_chain {slice chain previous} {
     return $net
 }
 
+proc lockup {previous flop name} {
+    set block [ord::get_db_block]
+    set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] $name]
+    [$latch findITerm D] connect $previous
+    [$latch findITerm CLK] connect [port_net clk]
+    set net [odb::dbNet_create $block ${name}_q]
+    [$latch findITerm Q] connect $net
+    $latch setLocation {*}[$flop getLocation]
+    $latch setPlacementStatus PLACED
+    return $net
+}
+
 set slices {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "rce_slice"} continue
@@ -111,8 +128,10 @@ for {set column 0} {$column < 4} {incr column} {
         }
         set slice [dict get $slices [expr {$chain / 2}]]
         set part [expr {$chain % 2}]
+        set previous [lockup $previous [lindex $order [expr {$half - 1}]] scan_lockup_${chain}_in]
         set previous [connect_slice_chain $slice [expr {2 * $part}] $previous]
         set previous [connect_slice_chain $slice [expr {2 * $part + 1}] $previous]
+        set previous [lockup $previous [lindex $order $half] scan_lockup_${chain}_out]
         foreach inst [lrange $order $half end] {
             [$inst findITerm SI] connect $previous
             set previous [[$inst findITerm QN] getNet]
@@ -128,7 +147,7 @@ for {set column 0} {$column < 4} {incr column} {
         [$driver findITerm Y] connect $output
         $driver setLocation {*}[[lindex $order end] getLocation]
         $driver setPlacementStatus PLACED
-        puts "scan chain $chain: [llength $order] spine flops, then [$slice getName] chains [expr {2 * $part}] and [expr {2 * $part + 1}]"
+        puts "scan chain $chain: [llength $order] spine flops and two lockup latches around [$slice getName] chains [expr {2 * $part}] and [expr {2 * $part + 1}]"
     }
 }
 
