@@ -91,6 +91,19 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_BUILD)/klayout.lyt $(TOP_BU
 
 top-gds: $(TOP_BUILD)/final.gds
 
+# hand-off views of the top: abstract, netlist, SPEF and SDC, and one timing view per corner, each in a session
+# of its own with the slice's view of that corner
+TOP_CORNERS := slow typical fast
+top-views: $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/rce_top_$(corner).lib)
+
+$(TOP_BUILD)/rce_top_%.lib: $(TOP_BUILD)/final.odb constraints/rce_top.views.sdc constraints/rce_top.func.sdc flow/rce_top/handoff.tcl
+	@start=$$(date +%s); TOP_OUT=$(TOP_BUILD) CORNER=$* SLICE_LEF=$(TOP_SLICE_LEF) SLICE_CORNER_LIB=$(BUILD)/rce_slice/rce_slice_$*.lib \
+	  $(TOP_LAYPNR) flow/rce_top/handoff.tcl > $(TOP_BUILD)/views_$*.log 2>&1; status=$$?; \
+	  echo "views_$* $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/views_$*.time; \
+	  if [ $$status -ne 0 ] || [ ! -s $@ ]; then tail -20 $(TOP_BUILD)/views_$*.log; rm -f $@; exit 1; fi
+
+$(TOP_BUILD)/rce_top.lef: $(TOP_BUILD)/rce_top_typical.lib
+
 # picture of the routed top, and its small copy in the documents
 $(TOP_BUILD)/top_routed.png: $(TOP_BUILD)/final.odb flow/rce_top/picture.tcl
 	DEF=$(TOP_BUILD)/final.def SLICE_LEF=$(TOP_SLICE_LEF) IMAGE=$@ QT_QPA_PLATFORM=offscreen \
@@ -110,4 +123,4 @@ top-signoff: $(TOP_BUILD)/final.gds macro-views
 	@start=$$(date +%s); $(SIGNOFF) run -j $(TOP_SIGNOFF_JOBS) signoff/rce_top.toml > $(TOP_BUILD)/signoff.log 2>&1; status=$$?; \
 	  echo "signoff $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/signoff.time; tail -3 $(TOP_BUILD)/signoff.log; exit $$status
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-final top-gds top-picture top-doc-picture top-signoff top-bumps
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-final top-gds top-views top-picture top-doc-picture top-signoff top-bumps
