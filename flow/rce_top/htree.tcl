@@ -153,6 +153,62 @@ if {[llength [$forwarded getBTerms]]} {
     lappend tree_buffers $port_buffer
 }
 
+# clock gate copies
+# Synthesis gives one gate to each enable, and some groups spread along the spine, such as a merge
+# station's result bits. Such a gate would need a deep tree of its own, later than every other branch, so
+# each stretch of its registers longer than clone_span gets a copy of the gate, placed among them.
+set clone_span 20.0
+set clone_count 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || $inst eq $divider} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set loads {}
+    foreach term [$gated getITerms] {
+        if {[$term isInputSignal]} { lappend loads [list $term [lindex [pin_xy $term] 0]] }
+    }
+    set groups {}
+    set group {}
+    set start 0.0
+    foreach load [lsort -real -index 1 $loads] {
+        if {[llength $group] && [lindex $load 1] - $start > $clone_span} {
+            lappend groups $group
+            set group {}
+        }
+        if {![llength $group]} { set start [lindex $load 1] }
+        lappend group $load
+    }
+    if {[llength $group]} { lappend groups $group }
+    if {[llength $groups] < 2} continue
+
+    set clock [[$inst findITerm CLK] getNet]
+    foreach group [lrange $groups 1 end] {
+        incr clone_count
+        set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy$clone_count]
+        foreach pin {CLK ENA SE} {
+            [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [tree_net [$gated getName]_copy$clone_count]
+        [$clone findITerm GCLK] connect $net
+        set xs {}
+        set ys {}
+        foreach load $group {
+            set term [lindex $load 0]
+            lassign [pin_xy $term] x y
+            lappend xs $x
+            lappend ys $y
+            $term disconnect
+            $term connect $net
+        }
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        $clone setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        $clone setPlacementStatus PLACED
+        if {$clock eq $clock_net} { lappend sinks [$clone findITerm CLK] }
+    }
+}
+puts "htree: $clone_count clock gate copies for registers spread over more than $clone_span um"
+
 # port registers
 # The header, command and result registers are clocked at the mean arrival, which their port budgets count
 # from. They and the clock gates in front of them hang on roots of their own, so that they can be balanced
