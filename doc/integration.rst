@@ -2,7 +2,7 @@
 Hubnerite-RCE integration notes
 ===============================
 
-``rce_top`` is a hard block of about 500 x 246 um with its header and command ports on the west
+``rce_top`` is a hard block of 498.96 x 238.95 um with its header and command ports on the west
 edge, its result ports on the east edge, and clock, resets, AXI4-Lite and scan on the south edge.
 The port behaviour is specified in the interface document. These notes collect what the chip around
 it and the software that drives it must do.
@@ -120,3 +120,30 @@ The block has 16 scan chains on ``scan_in`` and ``scan_out``, shifted with ``sca
 because the scan flops have only an inverted output. Every clock gate opens with ``scan_en``, so the
 AXI domain shifts with the rest. In the RTL ``scan_out`` is tied to zero and the chains are stitched
 by the flow.
+
+Views
+=====
+
+``make top-views`` writes the block's views into ``build/rce_top/`` beside the routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - file
+     - contents
+   * - ``final.gds``
+     - layout with the cells, register files (empty cells, as the kit ships them) and slices merged
+   * - ``rce_top.lef``
+     - abstract with pins and obstructions up to M7, supply pins on M9
+   * - ``rce_top_slow.lib``, ``rce_top_typical.lib``, ``rce_top_fast.lib``
+     - timing view for each corner, each written in a session of its own from the functional
+       constraints without port drivers
+   * - ``final.v``, ``final.spef``
+     - netlist with the slices as instances, and the top's extracted parasitics
+   * - ``rce_top.sdc``
+     - functional constraints as the views were written
+   * - ``build/rce_slice/final.v``, ``rce_slice_slow.spef`` and the other corners
+     - the slice's netlist and parasitics, for flat timing with one copy for each slice instance
+
+The register-file views are typical only, so timing figures that rest on them are estimates.

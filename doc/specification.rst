@@ -8,8 +8,8 @@ headers against receives posted by software, and gives one result per header at 
 tracks 8,192 connections and 64 contexts, takes one header per cycle (900 Mpps at 900 MHz) and is
 built in ASAP7 as eight hardened slices (``rce_slice``) on a spine (``rce_top``).
 
-Port behaviour, registers and ordering rules are given in the interface document. RTL freeze has
-not been declared.
+Port behaviour, registers and ordering rules are given in the interface document. The RTL is frozen
+at commit 73ac53a. A later RTL change needs a reason from a report, a review or a failing test.
 
 Data flow
 =========
@@ -531,8 +531,10 @@ every slice has its ports and clock pin on its spine edge. Channels between colu
 Slice (R0 instance). The routed slice is held to 52% utilization, counting cells, taps and macros
 over the core. About 3,200 um² of synthesized cells grow by about 15% through scan, the clock tree
 and repair to about 3,680 um². With 2,583 um² of macros the slice holds about 6,260 um², which at 52%
-needs a core of about 12,050 um². The core is about 114 x 107 um (12,200 um²), fixed after the first
-placement. The eight peer macros stand in one row along the edge away from the spine as four facing
+needs a core of about 12,050 um². The slice came out smaller than that estimate (see Size plan), and
+its core is 109.728 x 99.360 um inside a die of 114.048 x 103.680 um. The first routed slice filled
+53.1% of a core 106.704 um wide, so the width was raised by seven 0.432 um steps of the top's grid,
+for 51.7% routed. The eight peer macros stand in one row along the edge away from the spine as four facing
 pairs, each pair sharing a pin channel. The descriptor and free-list macros stand at the east edge
 near the result ports with their pins facing west. The header and command registers sit at the
 north-west, the filter above the peer row, the match array in the middle and the result stage at the
@@ -545,8 +547,8 @@ fit the 114 um edge on M4 and M5.
 
 Top. From south to north the die holds the south slice row, the spine and the north slice row. The
 spine is about 24 um tall for the header, command and result chains (about 130, 100 and 113 bits).
-The die is near 500 x 246 um: four slices of 114 um, three channels of 12 um and the edge margins
-across, two slices of 107 um, the spine and the margins up. The west end of the spine holds the
+The die is 498.96 x 238.95 um: four slices of 114.048 um, three channels of 11.664 um and the edge
+margins across, two slices of 103.68 um, the 24.03 um spine and the margins up. The west end of the spine holds the
 ingress and the context table, the east end the egress and counters, and the stations sit at the
 column centres.
 
@@ -575,6 +577,11 @@ A scripted H-tree carries ``clk`` from the south pin up the centre channel on M7
 centre, then on M6 to the quarter points and the column centres, and on short M7 legs to each
 slice's clock pin. The eight tap arrivals lie within 20 ps. The spine registers hang on local trees
 from the column nodes, balanced to the slice port registers.
+
+Synthesis gives one clock gate to each enable, and a few enable groups of the spine spread along it
+(a merge station's result bits span about 80 um). Such a gate would need a deep tree of its own,
+later than every other branch. The tree script therefore copies a gate for each 20 um stretch of its
+registers and places the copy among them before the local trees are built.
 
 .. list-table:: Insertion budget
    :header-rows: 1
@@ -628,7 +635,10 @@ Test
 
 Every flop is on a scan chain. A slice has four chains of about 1,100 flops. At the top each of the
 16 chains passes a spine segment and two chains of one slice. The ASAP7 scan flop has only an
-inverted output, so chains invert and the shift simulation allows for that. Clock gating is used
+inverted output, so chains invert and the shift simulation allows for that. Where a top chain enters
+or leaves its slice it changes clock branch, from the spine's local tree to the slice's tap or back.
+A lockup latch (DLLx1, open while ``clk`` is low) stands on the spine side of both crossings, so a
+top chain holds two latches. A slice has one clock tree, and its chains need none. Clock gating is used
 throughout. Register groups with a load enable are gated by ICGx1 cells, and every gate takes
 ``scan_en`` as its test enable.
 
