@@ -64,7 +64,8 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=reset_phase +verilator+rand+reset+2",
-      "+test=workload"
+      "+test=workload",
+      "+test=counters"
     ]
   },
   "spec": "doc/specification.rst",
