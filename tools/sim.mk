@@ -18,7 +18,8 @@ BENCH_RUNS := \
   test=core_reset \
   test=axi_reset \
   test=reset_phase,verilator+rand+reset+2 \
-  test=workload
+  test=workload \
+  test=counters
 
 # The ASAP7 clock gate is modelled from its Liberty function, a latch open while CLK is low.
 # Sign-off brings its own cell models, so this one stays in the build folder.
