@@ -26,10 +26,10 @@ set_load 5.0 [all_outputs]
 # port budgets, counted from the mean clock arrival at the slice registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set input_max 450
-set input_min 20
-set output_max 600
-set output_min -10
+set input_max 465
+set input_min 0
+set output_max 710
+set output_min -35
 
 # header interface
 set header_inputs [get_ports {hdr_valid hdr_op[*] hdr_data[*]}]

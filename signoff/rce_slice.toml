@@ -13,12 +13,12 @@ sdc = ["constraints/rce_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/rce_slice.shift.sdc"]
 
-# port budgets, counted from the mean clock arrival at the slice registers
+# port budgets, counted from the mean clock arrival at the slice registers, rebudgeted from flat timing
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.02, 0.45]
-output_ns = [0.0, 0.6]
+input_ns = [0.0, 0.465]
+output_ns = [-0.035, 0.71]
 
 [[timing.port]]
 name = "*"
