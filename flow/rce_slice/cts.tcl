@@ -85,18 +85,26 @@ dict for {group members} $groups {
   }
 }
 
-foreach stage {1 2} {
+# Two stages usually give the lead. A third is added when the fast corner's
+# lead comes within 5 ps of the 30 ps, since the register tree's depth moves
+# with the placement.
+set ::clock_tree_built 1
+read_sdc_checked constraints/rce_slice.func.sdc
+set stages 0
+while {1} {
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins clkbuf_0_clk/A \
     -location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]] \
     -buffer_name register_clock_root -net_name register_clock_root
+  incr stages
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  set figures [report_tree_figures]
+  if {$stages >= 2 && ([dict get $figures ff lead] >= 35.0 || $stages >= 4)} break
 }
-global_connect
-detailed_placement
-estimate_parasitics -placement
+puts "register tree root: $stages stages ahead of the macro branch"
 
 # port budgets against the built tree
-set ::clock_tree_built 1
-read_sdc_checked constraints/rce_slice.func.sdc
 set figures [report_tree_figures $results/cts_clock.txt]
 if {[dict get $figures ff lead] < 30.0} {
   error "register file clock pins lead the registers by [format %.1f [dict get $figures ff lead]] ps at the fast corner, under 30"

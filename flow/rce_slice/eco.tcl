@@ -18,11 +18,12 @@ report_stage_timing "routed"
 # the last misses on extracted wires
 # Setup and hold at both corners, and router markers, are mended in place. A
 # routed slice that meets all of them passes through unchanged.
+# Hold under 3 ps counts as a miss, since sign-off's extraction reads up to a
+# picosecond less.
 set misses 0
 foreach corner {ss ff} {
-  foreach side {max min} {
-    if {[corner_slack $corner $side] < 0} { incr misses }
-  }
+  if {[corner_slack $corner max] < 0} { incr misses }
+  if {[corner_slack $corner min] < 3.0} { incr misses }
 }
 if {$misses} {
   repair_routed 5 5 -repair_args -skip_buffer_removal

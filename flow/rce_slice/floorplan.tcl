@@ -15,10 +15,11 @@ set_dont_use $dont_use_cells
 # synthesized ones with the scan flops' growth, 4% for repair in placement and 6%
 # more for the clock tree, hold and timing repair, with the taps and macros at
 # 52% utilization and the height about 0.94 of the width. The first routed slice
-# filled 53.1% of a 106.704 um wide core, so the width gained 3.024 um (seven
-# 0.432 um steps of the top's grid) for about 51.6%. The estimate is printed
-# again at every run.
-set core_width 109.728
+# filled 53.1% of a 106.704 um wide core. The width gained seven 0.432 um steps
+# of the top's grid for 51.7%, and two more when the port budgets from flat
+# timing added about 400 hold buffers at the inputs (52.1% at 109.728 um). The
+# estimate is printed again at every run.
+set core_width 110.592
 set core_height 99.360
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]

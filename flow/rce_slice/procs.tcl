@@ -171,11 +171,26 @@ proc ports_at_logic {} {
   return $ports
 }
 
+# An output that also feeds logic inside the slice keeps that logic on the
+# buffer's input, so that the buffer alone drives the pin.
 proc buffer_ports_at_logic {} {
   foreach term [ports_at_logic] {
     puts "port buffer: [$term getName]"
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$term getNet] getName] \
       -buffer_name port_buffer -net_name port_net
+    if {[$term getIoType] ne "OUTPUT"} continue
+    set net [$term getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "output [$term getName] has no driver after its buffer"
+    }
+    set input [[[$driver getInst] findITerm A] getNet]
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal]} {
+        $pin disconnect
+        $pin connect $input
+      }
+    }
   }
 }
 

@@ -30,7 +30,9 @@ if {!$routed} {
   restore_macro_driver_threshold
   detailed_placement
   estimate_parasitics -placement
-} elseif {[corner_slack ss min] < 0 || [corner_slack ff min] < 0} {
+} elseif {[corner_slack ss min] < 3.0 || [corner_slack ff min] < 3.0} {
+  # Sign-off's hold read 0.8 ps under this stage's at one input, so hold under
+  # 3 ps is repaired too.
   repair_routed 0 5 -skip_design
   restore_macro_driver_threshold
   extract_parasitics -for_timing
