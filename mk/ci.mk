@@ -1,8 +1,11 @@
 # continuous integration: sources and bench, model, placed slice and its proof, placed top, early sign-off of
 # both levels, and the floorplan targets
 CI_THREADS ?= 4
+# Coverage runs on the top, whose bench reaches every module; the slice's mutants stand in for the top's,
+# whose proof needs more memory than CI has.
 CI_ONLY := lock,design,bench
 CI_SLICE_ONLY := $(CI_ONLY),mutants
+CI_TOP_ONLY := $(CI_ONLY),coverage
 SIGNOFF ?= signoff
 
 define ci_step
@@ -14,7 +17,7 @@ ci:
 	@mkdir -p $(BUILD)
 	$(call ci_step,register-file views for sign-off,$(MAKE) --no-print-directory macro-views macro-views-selftest)
 	$(call ci_step,slice sources and bench,$(SIGNOFF) run signoff/rce_slice.toml --only $(CI_SLICE_ONLY))
-	$(call ci_step,top sources and bench,$(SIGNOFF) run signoff/rce_top.toml --only $(CI_ONLY))
+	$(call ci_step,top sources, bench and coverage,$(SIGNOFF) run signoff/rce_top.toml --only $(CI_TOP_ONLY))
 	$(call ci_step,reference model,python3 -m pytest -q model)
 	$(call ci_step,slice through placement,$(MAKE) --no-print-directory slice-place THREADS=$(CI_THREADS))
 	$(call ci_step,slice equivalence,$(MAKE) --no-print-directory slice-equivalence THREADS=$(CI_THREADS))
