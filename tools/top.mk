@@ -18,9 +18,14 @@ SLICE_PLACED_DEF ?= $(wildcard $(BUILD)/rce_slice/placed.def)
 SLICE_STUB := $(TOP_BUILD)/slice_stub
 SLICE_STUB_LEF := $(SLICE_STUB)/rce_slice.lef
 TOP_SLICE_LEF := $(or $(SLICE_LEF),$(SLICE_STUB_LEF))
-TOP_SLICE_LIB := $(or $(SLICE_LIB),$(SLICE_STUB)/rce_slice_budgets.lib)
+# With the routed slice's views, synthesis and the layout stages read copies that hold the top to the slice's
+# port budgets (scripts/slice_budget_view.py); sign-off, flat timing and the top's own views read the real ones.
+SLICE_CLOCK_REPORT := $(BUILD)/rce_slice/final_clock.txt
+SLICE_BUDGET_SDC := constraints/rce_slice.func.sdc
+TOP_SLICE_LIB := $(if $(SLICE_LIB),$(TOP_BUILD)/slice_budget_slow.lib,$(SLICE_STUB)/rce_slice_budgets.lib)
+TOP_SLICE_FAST_LIB := $(if $(SLICE_LIB),$(TOP_BUILD)/slice_budget_fast.lib)
 TOP_STUB_DEP := $(if $(and $(SLICE_LEF),$(SLICE_LIB)),,$(SLICE_STUB_LEF))
-TOP_STAGE_ENV = TOP_OUT=$(TOP_BUILD) SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) SLICE_FAST_LIB=$(if $(SLICE_LIB),$(SLICE_FAST_LIB)) \
+TOP_STAGE_ENV = TOP_OUT=$(TOP_BUILD) SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) SLICE_FAST_LIB=$(TOP_SLICE_FAST_LIB) \
   THREADS=$(TOP_THREADS)
 
 $(SLICE_STUB_LEF): scripts/slice_abstract.py rtl/rce_slice.sv rtl/rce_pkg.sv $(SLICE_PLACED_DEF)
@@ -29,7 +34,7 @@ $(SLICE_STUB_LEF): scripts/slice_abstract.py rtl/rce_slice.sv rtl/rce_pkg.sv $(S
 	  --liberty $(SLICE_STUB)/rce_slice_budgets.lib
 
 # synthesis of the spine, the slice a black box
-$(TOP_BUILD)/synth.v: $(TOP_STUB_DEP) $(TOP_JSON) $(TOP_SDC) tools/synth_top.tcl flow/common/libs.tcl $(wildcard rtl/*.sv)
+$(TOP_BUILD)/synth.v: $(TOP_STUB_DEP) $(TOP_BUILD)/slice_views.sum $(TOP_JSON) $(TOP_SDC) tools/synth_top.tcl flow/common/libs.tcl $(wildcard rtl/*.sv)
 	mkdir -p $(TOP_BUILD)
 	THREADS=$(TOP_THREADS) gatesyn tools/synth_top.tcl $(TOP_BUILD) $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_RTL) \
 	  > $(TOP_BUILD)/synth.log 2>&1 || { tail -40 $(TOP_BUILD)/synth.log; exit 1; }
@@ -50,7 +55,10 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb flow/rce_top/final.tcl
 # target runs the slice's own rules.
 $(TOP_BUILD)/slice_views.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(SLICE_FAST_LIB) > $@.new 2>&1; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(if $(SLICE_LIB),@for corner in slow fast; do \
+	  python3 scripts/slice_budget_view.py --liberty $(BUILD)/rce_slice/rce_slice_$$corner.lib --sdc $(SLICE_BUDGET_SDC) \
+	    --clock-report $(SLICE_CLOCK_REPORT) --corner $$corner --output $(TOP_BUILD)/slice_budget_$$corner.lib || exit 1; done)
+	@sha256sum $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) > $@.new 2>&1; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 TOP_STAGES := floorplan pdn scan placed cts route eco final
 $(addprefix $(TOP_BUILD)/,$(addsuffix .odb,$(TOP_STAGES))): $(TOP_BUILD)/%.odb: $(TOP_STUB_DEP) $(TOP_BUILD)/slice_views.sum
