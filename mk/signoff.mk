@@ -71,7 +71,7 @@ signoff:
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/rce_top.toml > $(BUILD)/rce_top/signoff.log 2>&1 || failed="$$failed signoff:rce_top"; \
 	tail -1 $(BUILD)/rce_top/signoff.log; \
 	for check in flat-timing flat-timing-selftest clock-check clock-check-selftest check-floorplan check-floorplan-selftest \
-	    level-shares level-shares-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest; do \
+	    level-shares level-shares-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest slice-budgets slice-budgets-selftest; do \
 	  $(MAKE) --no-print-directory $$check FLOORPLAN_STAGE=final || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every level and check passed"
