@@ -17,7 +17,7 @@ ci:
 	@mkdir -p $(BUILD)
 	$(call ci_step,register-file views for sign-off,$(MAKE) --no-print-directory macro-views macro-views-selftest)
 	$(call ci_step,slice sources and bench,$(SIGNOFF) run signoff/rce_slice.toml --only $(CI_SLICE_ONLY))
-	$(call ci_step,top sources, bench and coverage,$(SIGNOFF) run signoff/rce_top.toml --only $(CI_TOP_ONLY))
+	$(call ci_step,top sources bench and coverage,$(SIGNOFF) run signoff/rce_top.toml --only $(CI_TOP_ONLY))
 	$(call ci_step,reference model,python3 -m pytest -q model)
 	$(call ci_step,slice through placement,$(MAKE) --no-print-directory slice-place THREADS=$(CI_THREADS))
 	$(call ci_step,slice equivalence,$(MAKE) --no-print-directory slice-equivalence THREADS=$(CI_THREADS))
