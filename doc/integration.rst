@@ -2,7 +2,7 @@
 Hubnerite-RCE integration notes
 ===============================
 
-``rce_top`` is a hard block of 498.96 x 238.95 um with its header and command ports on the west
+``rce_top`` is a hard block of 502.42 x 238.95 um with its header and command ports on the west
 edge, its result ports on the east edge, and clock, resets, AXI4-Lite and scan on the south edge.
 The port behaviour is specified in the interface document. These notes collect what the chip around
 it and the software that drives it must do.

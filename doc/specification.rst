@@ -532,9 +532,10 @@ Slice (R0 instance). The routed slice is held to 52% utilization, counting cells
 over the core. About 3,200 um² of synthesized cells grow by about 15% through scan, the clock tree
 and repair to about 3,680 um². With 2,583 um² of macros the slice holds about 6,260 um², which at 52%
 needs a core of about 12,050 um². The slice came out smaller than that estimate (see Size plan), and
-its core is 109.728 x 99.360 um inside a die of 114.048 x 103.680 um. The first routed slice filled
-53.1% of a core 106.704 um wide, so the width was raised by seven 0.432 um steps of the top's grid,
-for 51.7% routed. The eight peer macros stand in one row along the edge away from the spine as four facing
+its core is 110.592 x 99.360 um inside a die of 114.912 x 103.680 um. The first routed slice filled
+53.1% of a core 106.704 um wide. The width was raised by seven 0.432 um steps of the top's grid, and
+by two more when the port budgets from flat timing added hold buffers at the inputs, for 51.7%
+routed. The eight peer macros stand in one row along the edge away from the spine as four facing
 pairs, each pair sharing a pin channel. The descriptor and free-list macros stand at the east edge
 near the result ports with their pins facing west. The header and command registers sit at the
 north-west, the filter above the peer row, the match array in the middle and the result stage at the
@@ -547,7 +548,7 @@ fit the 114 um edge on M4 and M5.
 
 Top. From south to north the die holds the south slice row, the spine and the north slice row. The
 spine is about 24 um tall for the header, command and result chains (about 130, 100 and 113 bits).
-The die is 498.96 x 238.95 um: four slices of 114.048 um, three channels of 11.664 um and the edge
+The die is 502.42 x 238.95 um: four slices of 114.912 um, three channels of 11.664 um and the edge
 margins across, two slices of 103.68 um, the 24.03 um spine and the margins up. The west end of the spine holds the
 ingress and the context table, the east end the egress and counters, and the stations sit at the
 column centres.
@@ -678,9 +679,8 @@ Slice port budgets
 
 The slice ports are driven by a header or command station and read by a merge station of the spine.
 The budgets are derived from that path: one station register, its output buffer and the channel wire
-to the slice pin, and the slice's input register (the output path is the mirror image). All figures
-are estimates at the slow corner for setup and the fast corner for hold, and will be rebudgeted once
-from flat timing.
+to the slice pin, and the slice's input register (the output path is the mirror image). The figures
+below are the first estimates, at the slow corner for setup and the fast corner for hold.
 
 .. list-table:: Station to slice input register, setup (SS)
    :header-rows: 1
@@ -733,9 +733,66 @@ from flat timing.
 
 For hold at the fast corner the station's clock-to-output delay (about 18 ps) and the shortest
 station-to-pin wire (about 25 ps), less an early station clock of 25 ps, deliver data no earlier than
-about 20 ps after the clock. The slice therefore sees a minimum input delay of 0.020 ns. At the
-output, a 25 ps minimum wire, a 10 ps station hold time and a late station clock of 25 ps give a
-minimum output delay of −0.010 ns, so slice outputs may change from 10 ps after the clock on.
+about 20 ps after the clock. The first budgets therefore gave a minimum input delay of 0.020 ns. At
+the output, a 25 ps minimum wire, a 10 ps station hold time and a late station clock of 25 ps gave a
+minimum output delay of −0.010 ns.
+
+Rebudget from flat timing
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The budgets were set again once, from flat timing of the routed slice of 00:39 and top of 02:46
+(``make slice-budgets``, ``scripts/slice_budgets.tcl``). For every pin of every slice instance it
+measures, against that instance's mean register clock arrival, the latest and earliest input data at
+the pin and the time the top needs after each output pin, at both corners. The worst over the eight
+slices:
+
+.. list-table:: Measured at the slice pins (ps)
+   :header-rows: 1
+   :widths: 34 18 16 32
+
+   * - group
+     - setup (SS)
+     - hold
+     - first budget (max, min)
+   * - header inputs
+     - 434.3
+     - 14.2 (FF)
+     - 450, 20
+   * - command inputs
+     - 427.0
+     - 12.2 (FF)
+     - 450, 20
+   * - ``rst_n``
+     - 308.6
+     - 30.1 (FF)
+     - 450, 20
+   * - result outputs
+     - 678.1
+     - −24.2 (SS)
+     - 600, −10
+   * - ``cmd_credit``, ``ret_drop``
+     - 314.4
+     - −23.3 (SS)
+     - 600, −10
+   * - ``ready``
+     - 639.7
+     - 24.3 (FF)
+     - 600, −10
+
+The top used more than the first budgets at three places: its result path needs 678 ps after the
+slice pin (the merge station's select), input data can arrive 12 ps after the clock, and the top
+needs outputs held 24 ps. Flat timing still met because the slice had slack behind those pins. The
+new budgets are the measured worst with 30 ps of setup and 10 ps of hold margin, rounded to 5 ps
+against the slice. Their hold buffers at the inputs cost about 400 cells, for which the core was
+widened (see Floorplan).
+
+The routed slice's timing views leave slack behind most pins, which the top's repairs would spend, so
+the top's synthesis and layout stages read copies of the views that hold it to these budgets. In the
+copies every budgeted input asks for its data by the mean register clock plus the input budget, and
+every output gives its data as late as the output budget allows at the slow corner and as early as
+its hold budget allows at the fast corner. Sign-off and flat timing read the real views.
+``make slice-budgets`` measures every slice pin in flat timing against the slice constraints and
+fails on a pin beyond its budget.
 
 .. list-table:: Slice SDC port budgets (``func``, relative to the mean clock arrival at the slice port registers)
    :header-rows: 1
@@ -746,13 +803,13 @@ minimum output delay of −0.010 ns, so slice outputs may change from 10 ps afte
      - min
      - share of period
    * - inputs ``hdr_*``, ``cmd_valid``, ``cmd_data``, ``rst_n``
-     - 0.450 ns
-     - 0.020 ns
-     - 41%
+     - 0.465 ns
+     - 0
+     - 42%
    * - outputs ``res_*``, ``cmd_credit``, ``ret_drop``, ``ready``
-     - 0.600 ns
-     - −0.010 ns
-     - 54%
+     - 0.710 ns
+     - −0.035 ns
+     - 64%
    * - ``scan_*``, and every port in ``shift``
      - 40%
      - 0
@@ -793,10 +850,10 @@ Derived sizes and margins
      - 8
      - credit loop of up to 8 cycles
    * - slice routed area
-     - about 6,260 um² on 12,200 um² (51%)
+     - planned about 6,260 um² on 12,200 um² (51%); routed 5,678 um² on 10,988 um² (51.7%)
      - 52% utilization
    * - die
-     - about 500 x 246 um
+     - planned about 500 x 246 um; built 502.42 x 238.95 um
      - four slices wide
    * - clock insertion to a core flop
      - 540 ps, 55 ps margin
