@@ -27,3 +27,19 @@ Survivors, left for better tests:
 The top's mutant draw was started on the same commit. Its proof step grew past
 24 GB, and an earlier attempt beside another sign-off run was stopped by the
 kernel at 31 GB, so it is not part of CI (``signoff/pending``).
+
+Follow-up
+---------
+
+``test=limits`` now walks one connection in each slice through 33 advances
+of the window at the base (gaps 1, 31, 2, 30 and so on), first with every bit
+above the gap set and then with alternate bits, so that each term of
+``advanced_window`` decides a bit alone. Replayed on the check's mutated
+netlist, survivor 17 now fails at edge 6928 (OUT_OF_WINDOW where the model
+gives UNEXPECTED). Survivor 107 is equivalent in legal use: bit 0 of a stored
+window is always 0 (initialization and OPEN write zero windows, an accepted
+header at the base advances past bit 0, and any other sets a higher bit), and
+every write without that group writes back the window it read, so writing the
+bit again stores the value already there. The whole sign-off run recorded in
+``runs/rce_slice_resize.rst`` gives the check's own figure on the new
+testbench.

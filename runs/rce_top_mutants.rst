@@ -51,3 +51,35 @@ with the new testbench, mutants 13, 29, 91 and 93 are caught. Still surviving:
 write registers hold the same value either way, so it may change no output),
 10, 11, 21, 101 and 102. The mutant check has not been run again on the new
 testbench, so the figure above stands.
+
+Second follow-up
+----------------
+
+Two tests were added (commit 62109b4). A new run, ``test=counters``, takes
+MATCHED, CLOSED and dropped returns past 65,535 and reads every counter, and
+``test=limits`` now walks one connection in each slice through 33 window
+advances at the base. Replayed on the mutated netlists of the first run, with
+the check's own build of the bench, the testbench now catches 9 and 94 besides
+13, 29, 91 and 93. The other six leave the ports and registers unchanged in
+legal use, as far as the RTL shows:
+
+===  ==========================================================================
+no.  reason
+===  ==========================================================================
+10   a context write can meet the table's reset only if the AXI master holds
+     its valids high through a joint reset, which AXI forbids
+11   the counter select is read only while a counter read is pending, and every
+     counter read loads it first
+21   the epoch changed by a core reset alone is never compared, because a core
+     reset also clears every op in flight
+90   the descriptor write registers are read only while their valid is high,
+     and then both designs hold the same values
+101  bits 7:2 of the free list's read pointer feed only their own incrementer
+102  bit 0 of every stored window is 0, so writing it again stores the same
+     value
+===  ==========================================================================
+
+No formal proof of these was run; each mutant, applied by hand to every
+instance, passes the whole bench, which agrees with the reasons. The whole
+sign-off run recorded in ``runs/rce_top_signoff.rst`` gives the check's own
+figure on the new testbench.

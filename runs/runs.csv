@@ -24,3 +24,8 @@ slice_mutants_1,rce_slice,mutants (48 caught or hung of 50 not proved; 2 survivo
 top_mutants_1,rce_top,mutants (all draw 24 of 30 caught, 80% against 85%; 12 survivors),,,,,,,runs/rce_top_mutants.rst
 top_grid_ir_0300,rce_top,final (M7 centre pair over each slice; M8/M9 2 um on 6.4 um; IR VDD 1.63% VSS 1.73%; 1698 hold buffers),0.0962,0.0,0.0029,grt 0 edges short (114 tracks over adjusted capacity on 112 edges),0,2876,runs/rce_top_ir.rst
 top_flat_0332,rce_top,flat timing and clock check on the 02:46 layout (func SS +131.9/+12.6 FF +333.8/+2.9; clk insertion 551.1 ps skew 77.9 ps; clk_axi insertion 534.3 ps; taps 1.9 ps),0.1319,0.0,0.0029,,,,runs/rce_top_ir.rst
+slice_macro_power_views,rce_slice,final of 00:39 (sign-off power and IR with register-file views at the specified power; IR 0.35%/0.34%),0.1465,0.0,0.0118,,0,2992.0,runs/rce_slice_resize.rst
+slice_core_109728,rce_slice,final (core 109.728 um; utilization 51.7%; whole sign-off 27 of 28 checks),0.1379,0.0,0.0118,0,0,2993.0,runs/rce_slice_resize.rst
+top_lockups_gate_copies,rce_top,final of 04:52 (32 lockup latches; 6 gate copies; flat SS +111.9 FF hold +2.4; clk skew 72.5 ps),0.0781,0.0,0.0024,grt 0 edges short,0,2878.4,runs/rce_top_lockups_gates.rst
+slice_budgets_core_110592,rce_slice,final + whole sign-off PASS (budgets 465/0 in 710/-35 out; core 110.592 um; 51.7%),0.1354,0.0,0.0114,grt 3 edges short before repair,0,3035.9,runs/rce_slice_resize.rst
+top_budget_views,rce_top,final (slice budget views; flat SS +91.7 FF hold +2.4; 2472 slice pins within budget; clk skew 54.5 ps),0.0841,0.0,0.0024,grt 0 edges short (17 tracks over adjusted capacity),0,2894.7,runs/rce_top_signoff.rst
