@@ -5,7 +5,7 @@ EQCHECK ?= eqcheck
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 SIGNOFF ?= signoff
-THREADS ?= 8
+THREADS ?= 6
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 COMMON_TCL := flow/common/libs.tcl flow/common/checks.tcl
