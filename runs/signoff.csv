@@ -13,3 +13,18 @@ rce_slice,setup_slack_ns,0.137952
 rce_slice,synth_cells,14046
 rce_slice,timed_endpoints,21742
 rce_slice,wire_length_um,134353
+rce_top,bench_latency_cycles,13
+rce_top,bench_mpps,900.1
+rce_top,cell_area_um2,2894.73
+rce_top,core_area_um2,114455
+rce_top,die_area_um2,120052
+rce_top,excepted_endpoints,8
+rce_top,exceptions,6
+rce_top,hold_slack_ns,0.001754
+rce_top,max_delays_ns,1.111
+rce_top,period_ns,1.111
+rce_top,power_mw,129.487
+rce_top,setup_slack_ns,0.093154
+rce_top,synth_cells,10903
+rce_top,timed_endpoints,16612
+rce_top,wire_length_um,275859
