@@ -116,8 +116,12 @@ Scan
 ====
 
 The block has 16 scan chains on ``scan_in`` and ``scan_out``, shifted with ``scan_en`` high and
-``clk`` at 10 ns. Each chain passes a spine segment and two chains of one slice. The chains invert,
-because the scan flops have only an inverted output. Every clock gate opens with ``scan_en``, so the
+``clk`` at 10 ns. Each chain passes a spine segment and two chains of one slice, with a lockup latch
+where it enters the slice and another where it leaves. The chains hold 2,301 to 2,545 flops, so a
+full load takes 2,545 shift cycles. A chain inverts its data when it holds an odd number of
+inverting stages, because the scan flops have only an inverted output: chains 0, 4, 8, 11, 12 and 14
+pass their data true and the other ten invert it (``make scan-shift`` prints each chain's length and
+polarity). Every clock gate opens with ``scan_en``, so the
 AXI domain shifts with the rest. In the RTL ``scan_out`` is tied to zero and the chains are stitched
 by the flow.
 

@@ -68,3 +68,22 @@ Not judged here
   the ``clk_axi`` registers counted; the limits set no bar on it. The
   project's clock check measures 54.5 ps over the core clock's flops and
   103.5 ps over the ``clk_axi`` flops.
+
+The project's own checks
+------------------------
+
+Each target of ``make signoff``'s check list then ran on the same layouts,
+with its self-test, and passed::
+
+  flat-timing         PASS func slow: setup 91.7 ps, hold 15.3 ps; func fast: setup 326.2 ps, hold 2.4 ps
+                      PASS shift slow: setup 974.9 ps, hold 15.3 ps; shift fast: setup 1042.8 ps, hold 2.4 ps
+  clock-check         taps within 1.9 ps (SS), 2.9 ps (FF); clk insertion 544.7 ps, skew 54.5 ps;
+                      clk_axi insertion 574.6 ps (clk_axi spread 103.5 ps, reported)
+  slice-budgets       PASS 2472 slice pins within the budgets, at the slow and the fast corner
+  check-floorplan     rce_slice: 13 targets met; rce_top: 16 targets met
+  level-shares        SLVT 0% at both levels; hold buffers 4.36% and 4.47%; slice 51.67%
+  scan-shift          4 slice chains and 16 top chains pass
+  xcheck              both levels: every control output known after the minimum reset
+
+``make signoff`` itself, which runs all of this in one command from a clean
+checkout, was not run in one go.
