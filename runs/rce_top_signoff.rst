@@ -85,5 +85,14 @@ with its self-test, and passed::
   scan-shift          4 slice chains and 16 top chains pass
   xcheck              both levels: every control output known after the minimum reset
 
-``make signoff`` itself, which runs all of this in one command from a clean
-checkout, was not run in one go.
+``make signoff`` was then run as one command on a clean clone of commit
+b49178f, with an empty build folder. It rebuilt both levels (their final DEFs
+equal byte for byte to the ones above), ran both whole sign-off runs and every
+check with its self-test, and ended::
+
+  SIGNOFF PASS rce_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  SIGNOFF PASS rce_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  signoff: every level and check passed
+
+In that run the top's record check compared its figures with
+``runs/signoff.csv`` and passed, so 30 checks passed against 29 before.
