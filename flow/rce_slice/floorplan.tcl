@@ -21,9 +21,13 @@ set_dont_use $dont_use_cells
 # estimate is printed again at every run.
 set core_width 110.592
 set core_height 99.360
-set margin 2.16
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+
+# The east and west margins are one 0.432 um step narrower than the north and
+# south ones, which keeps the die inside the outline goal of 11,830 um2.
+set margin_x 1.728
+set margin_y 2.16
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -54,7 +58,7 @@ puts [format "outline: synthesized %.0f um2, scan %.0f, placed %.0f, routed %.0f
   $cell_area $scan_area $placed_area $routed_area $macro_area $core_width $core_height $die_width $die_height $estimate]
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
 # macros
