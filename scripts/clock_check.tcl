@@ -78,7 +78,7 @@ proc core_registers {clock} {
     return $pins
 }
 
-# insertion to every register, and skew over the core clock's registers
+# insertion to every register, and skew over the registers of each clock
 # Insertion is the late arrival. Skew is taken between the midpoints of early and late arrival, so that the
 # 5% derate of the whole tree is not counted as skew.
 foreach clock {clk clk_axi} insertion_limit [list $core_insertion_limit $divided_insertion_limit] {
@@ -116,8 +116,8 @@ foreach clock {clk clk_axi} insertion_limit [list $core_insertion_limit $divided
     if {[lindex $latest 0] > $insertion_limit} {
         lappend misses [format "insertion: %s reaches %s after %.1f ps, limit %.1f" $clock [lindex $latest 1] [lindex $latest 0] $insertion_limit]
     }
-    if {$clock eq "clk" && $skew > $skew_limit} {
-        lappend misses [format "skew: %.1f ps over the clk registers, limit %.1f" $skew $skew_limit]
+    if {$skew > $skew_limit} {
+        lappend misses [format "skew: %.1f ps over the %s registers, limit %.1f" $skew $clock $skew_limit]
     }
 }
 
