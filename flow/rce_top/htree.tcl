@@ -209,6 +209,29 @@ foreach inst [$block getInsts] {
 }
 puts "htree: $clone_count clock gate copies for registers spread over more than $clone_span um"
 
+# clk_axi registers and the clock gates behind the divider on roots of their own
+# A gated register comes after an ungated one by the gate and the tree behind it, about 80 ps, which alone
+# spread the clk_axi registers over 100 ps. With a root for each kind, the faster one is delayed below.
+set axi_net [[$divider findITerm GCLK] getNet]
+lassign [pin_xy [$divider findITerm GCLK]] axi_x axi_y
+set axi_roots {}
+foreach term [$axi_net getITerms] {
+    set inst [$term getInst]
+    if {![$term isInputSignal] || $inst in $tree_buffers} continue
+    set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gates" : "registers"}]
+    if {![dict exists $axi_roots $kind]} {
+        set root [tree_net clk_axi_$kind]
+        set offset [dict get {registers -3.0 gates 3.0} $kind]
+        tree_buffer [expr {$axi_x + $offset}] $axi_y $axi_net $root
+        dict set axi_roots $kind $root
+    }
+    $term disconnect
+    $term connect [dict get $axi_roots $kind]
+}
+if {[dict size $axi_roots] != 2} {
+    error "htree: clk_axi drives [join [dict keys $axi_roots] { and }] alone, not both registers and gates"
+}
+
 # port registers
 # The header, command and result registers are clocked at the mean arrival, which their port budgets count
 # from. They and the clock gates in front of them hang on roots of their own, so that they can be balanced
@@ -283,7 +306,7 @@ foreach inst [$block getInsts] {
     }
 }
 set local_nets [lmap entry [lsort -integer -decreasing -index 0 $gated_nets] { lindex $entry 1 }]
-lappend local_nets {*}[lmap net $local_roots { $net getName }]
+lappend local_nets {*}[lmap net [concat $local_roots [dict values $axi_roots]] { $net getName }]
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -clk_nets $local_nets -root_buf BUFx12f_ASAP7_75t_R \
     -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
@@ -348,6 +371,30 @@ estimate_parasitics -placement
 set delay_master BUFx4_ASAP7_75t_R
 set tap_times [lmap tap $taps { arrival [get_pins "[[lindex $tap 0] getName]/clk"] }]
 set slice_latency [slice_port_latency]
+# the faster clk_axi root held back to the slower one, ahead of the divider's own balance
+set axi_means [dict map {kind net} $axi_roots { mean_behind $net }]
+set axi_target [tcl::mathfunc::max {*}[dict values $axi_means]]
+dict for {kind net} $axi_roots {
+    set root [[$net getFirstOutput] getInst]
+    set mean [dict get $axi_means $kind]
+    set added 0
+    while {$added < 12} {
+        set before $mean
+        set buffer [insert_buffer -buffer_cell $delay_master -net [get_nets [[[$root findITerm Y] getNet] getName]] \
+            -buffer_name clk_delay -net_name [$root getName]_delay]
+        estimate_parasitics -placement
+        set mean [mean_behind [[$root findITerm Y] getNet]]
+        if {$mean > $axi_target + ($mean - $before) / 2} {
+            remove_buffers [list [get_full_name $buffer]]
+            estimate_parasitics -placement
+            set mean [mean_behind [[$root findITerm Y] getNet]]
+            break
+        }
+        incr added
+    }
+    puts [format "htree: %s mean %.1f ps after %d delay buffers (clk_axi target %.1f ps)" [$root getName] $mean $added $axi_target]
+}
+
 set roots {}
 foreach net [concat $local_roots [list $divider_net]] {
     if {![llength [registers_behind $net]]} {
