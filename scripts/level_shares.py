@@ -36,6 +36,10 @@ def bare(name):
     return name.replace("\\", "")
 
 
+def options_level(report):
+    return report.level
+
+
 class Report:
     def __init__(self, level):
         self.level = level
@@ -269,6 +273,16 @@ def measure(report, layout, views, netlist_instances):
                    f"{100.0 * len(gated) / len(flops):.1f}% of {len(flops)} flops behind one of {len(gates)} clock gates "
                    f"({len(gated) - divided} behind a load-enable gate, {nested} of them on a divided clock; {divided} behind "
                    f"a divider's gate alone; not gated: {ungated or 'none'}), reported only, no bar")
+
+        # ungated flops by register, for the specification's list of ungated groups
+        registers = {}
+        for name, (kind, detail) in sources.items():
+            if kind == "root" or (kind == "gated" and detail in dividers):
+                register = re.sub(r"(\\?\[\d+\\?\])*(\$_\w+)?$", "", bare(name))
+                source = "divider gate" if kind == "gated" else detail
+                registers[register, source] = registers.get((register, source), 0) + 1
+        for (register, source), count in sorted(registers.items(), key=lambda item: (-item[1], item[0])):
+            print(f"      {options_level(report)} ungated {count:5d} {register} ({source})")
 
 
 def used_areas(layout, views):
