@@ -2,8 +2,9 @@
 """Hold a placed or routed layout, and the flow's settings, to the floorplan and scan targets.
 
 The checks are those of the plan that sign-off does not make: utilization of the slice core, keep-outs around
-macros and in the top's channels, the edge and stretch of every pin group, macro orientation, the number and
-path of the scan chains, and the routing layers that the flow sets. Any miss is printed and the exit code is 1.
+macros and in the top's channels, the edge and stretch of every pin group, macro orientation, the number, path
+and balance of the scan chains, and the routing layers that the flow sets. Any miss is printed and the exit code
+is 1.
 """
 
 import argparse
@@ -23,6 +24,10 @@ SLICE_MACRO_KEEPOUT = 1.0
 TOP_SLICE_KEEPOUT = 0.4
 CHANNEL_MAX = 12.0
 SIDE_TOLERANCE = 0.5
+# top chains: percent of the mean length that any chain may differ by
+CHAIN_SPREAD = 1.0
+# spine flops that the selftest's layout moves from one chain to the next
+UNBALANCE_FLOPS = 60
 
 LEVELS = {
     "rce_slice": {"chains": 4, "layers": ("M2", "M6"), "settings": ["flow/rce_slice/*.tcl", "flow/common/*.tcl"]},
@@ -113,7 +118,8 @@ class Layout:
                 found.append({"soft": "SOFT" in entry, "box": tuple(int(value) / self.scale for value in rect.groups())})
         return found
 
-    def _nets(self, section):
+    @staticmethod
+    def _nets(section):
         found = {}
         for entry in section.split(";"):
             head = re.match(r"\s*-\s+(\S+)", entry)
@@ -127,6 +133,16 @@ class Layout:
 
     def cells(self):
         return {name: part for name, part in self.components.items() if part["class"] != "BLOCK"}
+
+
+class Connectivity:
+    """Cells and nets of a DEF alone, enough to trace its scan chains."""
+
+    def __init__(self, def_path):
+        text = Path(def_path).read_text()
+        self.components = {name: {"master": master} for name, master in
+                           re.findall(r"^\s*-\s+(\S+)\s+(\S+)", Layout._section(text, "COMPONENTS"), re.M)}
+        self.nets = Layout._nets(Layout._section(text, "NETS"))
 
 
 def area(box):
@@ -204,7 +220,7 @@ def scan_steps(layout, net_of, net, through_blocks, end_net, depth=16, known=Non
     return found
 
 
-def trace_chains(findings, layout, count, through_blocks):
+def trace_chains(findings, layout, count, through_blocks, members=None):
     pin_nets = {}
     for net, connections in layout.nets.items():
         for component, pin in connections:
@@ -230,6 +246,8 @@ def trace_chains(findings, layout, count, through_blocks):
             kind, component, output = steps[0]
             flops += kind == "flop"
             kinds.append(kind)
+            if members is not None:
+                members.setdefault(chain, []).append((kind, component))
             if kind == "block":
                 blocks.append(f"{component}/{output.replace('scan_out', 'chain ')}")
             if (component, output) not in net_of:
@@ -241,6 +259,73 @@ def trace_chains(findings, layout, count, through_blocks):
             continue
         lengths[chain] = (flops, blocks, kinds)
     return lengths
+
+
+def hold_balance(findings, lengths, slice_def):
+    """Every top chain within CHAIN_SPREAD percent of the mean, counting the flops of the slice chains it passes.
+
+    Lockup latches are not counted, as they add no shift cycle.
+    """
+    if not findings.check(Path(slice_def).is_file(), "", f"balance: the slice layout {slice_def} is missing, so the chains can't be counted"):
+        return
+    traced = Findings()
+    slice_lengths = {chain: flops for chain, (flops, _, _) in trace_chains(traced, Connectivity(slice_def), LEVELS["rce_slice"]["chains"], set()).items()}
+    for line in traced.misses:
+        findings.check(False, "", f"balance: in the slice layout {slice_def}, {line}")
+    totals = {}
+    for chain, (flops, passed, _) in sorted(lengths.items()):
+        parts = [int(re.search(r"\[(\d+)\]$", entry)[1]) for entry in passed]
+        unknown = [part for part in parts if part not in slice_lengths]
+        if not findings.check(not unknown, "", f"balance: chain {chain} passes slice chains {unknown}, which {slice_def} does not trace"):
+            return
+        totals[chain] = flops + sum(slice_lengths[part] for part in parts)
+    if not findings.check(len(totals) == LEVELS["rce_top"]["chains"], "", f"balance: only {len(totals)} top chains were traced"):
+        return
+    mean = sum(totals.values()) / len(totals)
+    bound = CHAIN_SPREAD / 100 * mean
+    wrong = [f"chain {chain} {total}" for chain, total in totals.items() if abs(total - mean) > bound]
+    low, high = min(totals.values()), max(totals.values())
+    findings.check(not wrong, f"balance: {len(totals)} chains of {low} to {high} flops with their slice chains, within {CHAIN_SPREAD}% "
+                   f"of the mean {mean:.1f}; a load takes {high} shift cycles",
+                   f"balance: {len(wrong)} chains are more than {CHAIN_SPREAD}% ({bound:.1f} flops) off the mean {mean:.1f}: {', '.join(wrong)}")
+
+
+def unbalance(layout, output, def_path):
+    """A copy of the top's DEF with a run of spine flops moved from chain 0 into chain 1, which the balance must fail.
+
+    Three scan inputs change nets: the run's first flop goes ahead of chain 1's second flop, that flop follows
+    the run's last one, and chain 0 skips from the run's driver to the flop after it. Wiring is left as it was.
+    """
+    members = {}
+    trace_chains(Findings(), layout, 2, {name for name, part in layout.macros().items() if part["master"] == "rce_slice"}, members)
+    if set(members) != {0, 1}:
+        raise SystemExit("chains 0 and 1 do not both trace, so no run can be moved between them")
+    net_of = {(component, pin.replace("\\", "")): net for net, connections in layout.nets.items() for component, pin in connections}
+    kinds = [kind for kind, _ in members[0]]
+    head = [component for kind, component in members[0][:kinds.index("latch") if "latch" in kinds else 0] if kind == "flop"]
+    other = [component for kind, component in members[1] if kind == "flop"]
+    if len(head) < UNBALANCE_FLOPS + 2 or len(other) < 2:
+        raise SystemExit(f"chain 0 has {len(head)} flops ahead of its lockup latch, too few to move {UNBALANCE_FLOPS}")
+    first, after, target = head[1], head[UNBALANCE_FLOPS + 1], other[1]
+    moves = [(first, net_of[first, "SI"], net_of[target, "SI"]), (target, net_of[target, "SI"], net_of[after, "SI"]),
+             (after, net_of[after, "SI"], net_of[first, "SI"])]
+
+    text = Path(def_path).read_text()
+    section = re.search(r"^NETS\s+\d+\s*;(.*?)^END\s+NETS", text, re.M | re.S)
+    entries = section[1].split(";")
+    for index, entry in enumerate(entries):
+        name = re.match(r"\s*-\s+(\S+)", entry)
+        if not name:
+            continue
+        for component, source, destination in moves:
+            connection = f"( {component} SI )"
+            if name[1] == source:
+                entry = re.sub(rf"\(\s*{re.escape(component)}\s+SI\s*\)", "", entry, count=1)
+            if name[1] == destination:
+                entry = entry.replace(name[0], f"{name[0]} {connection}", 1)
+        entries[index] = entry
+    Path(output).write_text(text[:section.start(1)] + ";".join(entries) + text[section.end(1):])
+    print(f"{output}: {UNBALANCE_FLOPS} flops from {first} on moved out of chain 0, ahead of {target} in chain 1")
 
 
 def routing_settings(findings, patterns, low, high):
@@ -367,6 +452,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[], help="technology, cell and macro LEFs (repeatable, globs allowed)")
     parser.add_argument("--settings", action="append", help="flow files that set the routing layers (globs); default by level")
+    parser.add_argument("--slice-def", help="slice layout whose chains the top's chains pass; by default the DEF of the same name "
+                        "in rce_slice/ beside the top's folder")
+    parser.add_argument("--unbalance", metavar="DEF", help="write a copy of the top's layout with unequal chains for the selftest, and stop")
     options = parser.parse_args()
 
     level = LEVELS[options.level]
@@ -376,6 +464,11 @@ def main():
             raise SystemExit(f"no LEF matches {pattern}")
     layout = Layout(options.def_file, lefs)
     findings = Findings()
+    if options.unbalance:
+        if options.level != "rce_top":
+            raise SystemExit("only the top's layout can be unbalanced")
+        unbalance(layout, options.unbalance, options.def_file)
+        return 0
 
     if options.level == "rce_slice":
         check_slice(findings, layout, options.stage)
@@ -406,6 +499,10 @@ def main():
             unlatched = [f"chain {chain}" for chain, (_, _, kinds) in lengths.items() if not latched(kinds)]
             findings.check(not unlatched, "lockups: a latch on each chain's way into and out of its slice",
                            f"lockups: no latch right before or after the slice on {', '.join(unlatched[:4])}")
+            top_def = Path(options.def_file)
+            hold_balance(findings, lengths, options.slice_def or str(top_def.parent.parent / "rce_slice" / top_def.name))
+    elif options.level == "rce_top":
+        findings.check(False, "", f"balance: {len(lengths)} of {level['chains']} top chains traced, too few to judge the balance")
 
     low, high = level["layers"]
     routing_settings(findings, options.settings or level["settings"], low, high)

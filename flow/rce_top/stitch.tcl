@@ -1,9 +1,13 @@
 # sixteen chains stitched by location
-# Chain i starts at scan_in[i], passes half of a segment of spine flops in the column of slice i/2, then that
-# slice's chains 2(i%2) and 2(i%2)+1, then the other half, and ends at scan_out[i]. Spine flops at both ends
-# keep the slice's port budgets off the long wires to the south pins. Each column's spine flops are cut west
-# to east into the segments of its four chains and walked in bands of one row pitch. SDFH has only QN, so
-# every link inverts the shifted data.
+# Chain i starts at scan_in[i], passes half of a segment of spine flops, then chains 2(i%2) and 2(i%2)+1 of
+# slice i/2, then the other half, and ends at scan_out[i]. Spine flops at both ends keep the slice's port
+# budgets off the long wires to the south pins. SDFH has only QN, so every link inverts the shifted data.
+#
+# The spine's flops are sorted west to east and cut into sixteen segments of equal flop count, which go to the
+# chains in column order (2c, 2c+1, 2c+8 and 2c+9 for column c). The west and east ends hold more flops than
+# the middle columns, so a segment can reach into the next column. The slices cut their flops into four equal
+# chains, so equal segments leave the top chains within a few flops of each other. Each segment is walked in
+# bands of eight rows.
 #
 # Where a chain enters or leaves a slice it changes clock branch, from the spine's local tree to the slice's
 # tap or back. A lockup latch there, open while the clock is low, holds the shifted bit for half a cycle, so
@@ -40,7 +44,7 @@ proc follower {inst} {
     error "synchronizer stage [$inst getName] has no second stage"
 }
 
-set columns [dict create 0 {} 1 {} 2 {} 3 {}]
+set spine {}
 set first_stages {}
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
@@ -48,11 +52,29 @@ foreach inst [$block getInsts] {
     if {$data ne "NULL" && [llength [$data getBTerms]]} {
         dict set first_stages [$inst getName] [follower $inst]
     }
-    lassign [centre $inst] x y
-    set column [expr {min(3, max(0, int(floor(($x - $edge_x + $channel / 2) / $column_pitch))))}]
-    dict lappend columns $column [list $inst $x $y]
+    lappend spine [list $inst {*}[centre $inst]]
 }
 set seconds [lmap {name second} $first_stages { $second getName }]
+set spine [lsort -real -index 1 [lmap flop $spine { if {[[lindex $flop 0] getName] in $seconds} continue; set flop }]]
+set total [expr {[llength $spine] + [dict size $first_stages]}]
+
+# segments of equal count
+# A segment closes at the flop boundary nearest its share, and a synchronizer pair is never split.
+set chains 16
+set segments {}
+set segment {}
+set count 0
+foreach flop $spine {
+    set size [expr {[dict exists $first_stages [[lindex $flop 0] getName]] ? 2 : 1}]
+    set share [expr {round(([llength $segments] + 1) * $total / double($chains))}]
+    if {[llength $segments] < $chains - 1 && $count + $size / 2.0 > $share} {
+        lappend segments $segment
+        set segment {}
+    }
+    lappend segment $flop
+    incr count $size
+}
+lappend segments $segment
 
 proc serpentine {flops band} {
     set bands {}
@@ -102,15 +124,10 @@ foreach inst [$block getInsts] {
 
 set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 for {set column 0} {$column < 4} {incr column} {
-    set flops [lsort -real -index 1 [dict get $columns $column]]
-    set flops [lmap flop $flops { if {[[lindex $flop 0] getName] in $seconds} continue; set flop }]
-    set total [llength $flops]
     foreach segment {0 1 2 3} chain [list [expr {2 * $column}] [expr {2 * $column + 1}] \
             [expr {2 * $column + 8}] [expr {2 * $column + 9}]] {
-        set first [expr {$segment * $total / 4}]
-        set last [expr {($segment + 1) * $total / 4 - 1}]
         set order {}
-        foreach flop [serpentine [lrange $flops $first $last] $band] {
+        foreach flop [serpentine [lindex $segments [expr {4 * $column + $segment}]] $band] {
             lappend order [lindex $flop 0]
             if {[dict exists $first_stages [[lindex $flop 0] getName]]} {
                 lappend order [dict get $first_stages [[lindex $flop 0] getName]]
@@ -147,7 +164,9 @@ for {set column 0} {$column < 4} {incr column} {
         [$driver findITerm Y] connect $output
         $driver setLocation {*}[[lindex $order end] getLocation]
         $driver setPlacementStatus PLACED
-        puts "scan chain $chain: [llength $order] spine flops and two lockup latches around [$slice getName] chains [expr {2 * $part}] and [expr {2 * $part + 1}]"
+        set reach [lsort -real [lmap flop [lindex $segments [expr {4 * $column + $segment}]] { lindex $flop 1 }]]
+        puts [format "scan chain %d: %d spine flops at x %.1f to %.1f um and two lockup latches around %s chains %d and %d" \
+            $chain [llength $order] [lindex $reach 0] [lindex $reach end] [$slice getName] [expr {2 * $part}] [expr {2 * $part + 1}]]
     }
 }
 
