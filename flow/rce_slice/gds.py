@@ -1,3 +1,4 @@
+import os
 import sys
 
 import pya
@@ -47,5 +48,9 @@ for cell in list(layout.each_cell()):
     if cell.cell_index() != top.cell_index() and not cell.parent_cells():
         cell.delete()
 
-layout.write(out_file)
+# zero time stamps, so that the same inputs give the same bytes
+# GDS_TIMESTAMPS=1 writes the clock time instead, for the repeat check's selftest alone.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = os.environ.get("GDS_TIMESTAMPS") == "1"
+layout.write(out_file, save)
 print(f"gds: {out_file}, top {top.name}, {len(list(layout.each_cell()))} cells, black boxes {sorted(empty_cells)}")

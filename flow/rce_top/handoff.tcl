@@ -11,7 +11,7 @@ read_db $out/final.odb
 set ::clock_tree_built 1
 read_sdc_checked constraints/rce_top.views.sdc
 source $platform_dir/setRC.tcl
-read_spef $out/final.spef
+read_spef $out/rce_top_$corner.spef
 
 write_timing_model -library_name rce_top_$corner -cell_name rce_top $out/rce_top_$corner.lib
 if {$corner eq "typical"} {
