@@ -15,3 +15,23 @@ proc repair_routed {setup_margin hold_margin args} {
 proc mend_markers {} {
   finish_route
 }
+
+# parasitics of the routed wires for the timer
+proc extract_routed {args} {
+  extract_parasitics -for_timing {*}$args
+}
+
+# wiring faults after the router; returns their number
+proc wiring_faults {} {
+  check_wiring
+}
+
+# hold repair on extracted parasitics, rerouting only what changes
+proc repair_routed_hold {hold_margin extraction} {
+  repair_routed_timing -hold_margin $hold_margin -extract_args $extraction
+}
+
+# a net kept to the given routing layers
+proc route_on_layers {layers nets} {
+  set_net_routing -layers $layers $nets
+}

@@ -41,7 +41,7 @@ $(TOP_BUILD)/synth.v: $(TOP_STUB_DEP) $(TOP_BUILD)/slice_views.sum $(TOP_JSON) $
 	grep -h "FLOW-040" $(TOP_BUILD)/synth.log
 
 # layout stages
-$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v flow/rce_top/floorplan.tcl flow/rce_top/outline.tcl flow/rce_top/views.tcl
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v flow/rce_top/floorplan.tcl flow/rce_top/outline.tcl flow/rce_top/views.tcl tools/layout_hooks.tcl
 $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/floorplan.odb flow/rce_top/pdn.tcl
 $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/pdn.odb flow/rce_top/scan.tcl
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/scan.odb flow/rce_top/place.tcl flow/rce_top/stitch.tcl
@@ -78,24 +78,27 @@ top-final: $(TOP_BUILD)/final.odb
 top-bumps: $(TOP_BUILD)/pdn.odb scripts/bumps.py
 	python3 scripts/bumps.py $(TOP_BUILD)/pdn.def -o signoff/rce_top.bumps.toml
 
-# GDS: the routed top with the cells' and the slices' layouts
-# KLayout reads the DEF through a run-time copy of the kit's technology file that names every LEF by its full
-# path, since the kit's copy names them relative to the flow's folder and vias would be lost.
+# GDS: the routed top with the cells' and the slices' layouts, the register files empty as in the kit
 TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(wildcard $(PLATFORM_DIR)/lef/fakeregfile_*.lef) $(abspath $(TOP_SLICE_LEF))
-TOP_GDS_IN = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
-  $(BUILD)/rce_slice/final.gds
+TOP_CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+SLICE_GDS := $(BUILD)/rce_slice/final.gds
 
-$(TOP_BUILD)/klayout.lyt: $(TOP_BUILD)/final.odb
-	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TOP_LEFS),<lef-files>$(lef)</lef-files>)|' \
-	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $@
+# The slice's GDS is followed by a stamp of its checksum, as its views are.
+$(TOP_BUILD)/slice_gds.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(SLICE_GDS) > $@.new 2>&1; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_BUILD)/klayout.lyt $(TOP_BUILD)/slice_views.sum
-	@start=$$(date +%s); cd $(TOP_BUILD) && GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=rce_top -rd in_def=final.def \
-	  -rd in_files="$(abspath $(TOP_GDS_IN))" -rd seal_file= -rd out_file=final.gds -rd layer_map= \
-	  -rd tech_file=klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
-	  > gds.log 2>&1; status=$$?; echo "gds $$(( $$(date +%s) - start )) s" | tee gds.time; \
-	  if [ $$status -ne 0 ] || grep -q ERROR gds.log; then tail -20 gds.log; rm -f final.gds; exit 1; fi
+# $(1): GDS written, $(2): the slice's GDS, $(3): cells allowed to stay empty
+top_gds = $(KLAYOUT) -zz -rd def=$(TOP_BUILD)/final.def -rd out=$(1) -rd lefs="$(TOP_LEFS)" -rd gds="$(TOP_CELL_GDS)" \
+  -rd blocks="$(2)" -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd empty="$(3)" -r flow/rce_top/gds.py
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_BUILD)/slice_views.sum $(TOP_BUILD)/slice_gds.sum flow/rce_top/gds.py
+	@rm -f $@
+	@start=$$(date +%s); $(call top_gds,$@,$(SLICE_GDS),$(SLICE_MACROS)) > $(TOP_BUILD)/gds.log 2>&1; status=$$?; \
+	  echo "gds $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/gds.time; \
+	  if [ $$status -ne 0 ] || [ ! -s $@ ]; then tail -20 $(TOP_BUILD)/gds.log; rm -f $@; exit 1; fi
+	@tail -1 $(TOP_BUILD)/gds.log
 
 top-gds: $(TOP_BUILD)/final.gds
 
