@@ -1,6 +1,7 @@
 source flow/common/libs.tcl
 source flow/common/checks.tcl
 source flow/rce_slice/procs.tcl
+source tools/layout_hooks.tcl
 set results $::env(RESULTS_DIR)
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
@@ -41,11 +42,11 @@ detailed_route -output_drc $results/droute_drc.rpt -bottom_routing_layer M2 -top
 
 # the keep-outs served the router only; the grid's own vias there stay
 foreach keep_out $keep_outs { odb::dbObstruction_destroy $keep_out }
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "detailed route: $faults wiring faults"
 
 # timing on extracted wires
-extract_parasitics -for_timing
+extract_routed
 report_stage_timing "detailed route"
 report_tree_figures $results/droute_clock.txt
 

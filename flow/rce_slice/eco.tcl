@@ -12,7 +12,7 @@ read_sdc_checked constraints/rce_slice.func.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_routed
 report_stage_timing "routed"
 
 # the last misses on extracted wires
@@ -64,7 +64,7 @@ for {set round 1} {$markers && $round <= 3} {incr round} {
   set markers [marker_count $results/eco_drc.rpt]
 }
 puts "eco: $misses corners and sides missed, $markers router markers left"
-extract_parasitics -for_timing
+extract_routed
 report_stage_timing "after the ECO"
 check_slack "function mode after the ECO"
 check_port_buffers

@@ -18,7 +18,7 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 set routed [expr {$::env(INPUT) ne "repaired_function"}]
 if {$routed} {
   set_extraction_rules_file $platform_dir/rcx_patterns.rules
-  extract_parasitics -for_timing
+  extract_routed
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
@@ -35,7 +35,7 @@ if {!$routed} {
   # 3 ps is repaired too.
   repair_routed 0 5 -skip_design
   restore_macro_driver_threshold
-  extract_parasitics -for_timing
+  extract_routed
   detailed_route -check_only -output_drc $results/$::env(OUTPUT)_drc.rpt
   set markers [marker_count $results/$::env(OUTPUT)_drc.rpt]
   if {$markers} {

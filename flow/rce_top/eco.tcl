@@ -8,12 +8,12 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # repair on the extracted wires of the routed top
 # Cells that change are rerouted alone; the tree and every other wire stay as routed.
 set extraction "-ext_model_file $platform_dir/rcx_patterns.rules"
-extract_parasitics -for_timing {*}$extraction
+extract_routed {*}$extraction
 report_worst_slack -max > $out/eco_slack.txt
 report_worst_slack -min >> $out/eco_slack.txt
 # A margin just under zero stops the padding of ends that already meet hold narrowly.
-repair_routed_timing -hold_margin -0.1 -extract_args $extraction
-check_wiring
+repair_routed_hold -0.1 $extraction
+wiring_faults
 report_worst_slack -max >> $out/eco_slack.txt
 report_worst_slack -min >> $out/eco_slack.txt
 report_tns >> $out/eco_slack.txt

@@ -21,8 +21,14 @@ check_supplies
 write_db $out/final.odb
 write_def $out/final.def
 write_verilog -remove_cells [list $tap_cell FILLER* DECAP*] $out/final.v
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/final.spef
+
+# parasitics by corner
+# The kit has one set of extraction rules, so every corner's file holds the same values.
+foreach corner {slow typical fast} {
+    write_spef $out/rce_top_$corner.spef
+}
 report_worst_slack -max > $out/final_slack.txt
 report_worst_slack -min >> $out/final_slack.txt
 report_tns >> $out/final_slack.txt

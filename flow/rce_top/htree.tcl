@@ -80,19 +80,19 @@ set tree_buffers {}
 set trunk [tree_net clk_htree_trunk]
 set row_height [microns [$tree_master getHeight]]
 tree_buffer $port_x [expr {$port_y + 4.0 + $row_height}] $clock_net $trunk
-set_net_routing -layers M7 [get_nets clk_htree_trunk]
+route_on_layers M7 [get_nets clk_htree_trunk]
 
 # centre to the quarter points on M6
 set half [tree_net clk_htree_half]
 tree_buffer $centre_x $spine_y $trunk $half
-set_net_routing -layers M6 [get_nets clk_htree_half]
+route_on_layers M6 [get_nets clk_htree_half]
 
 # quarter points to the column centres on M6
 set column_nets {}
 foreach quarter $quarters index {0 1} {
     set net [tree_net clk_htree_quarter_$index]
     tree_buffer $quarter $spine_y $half $net
-    set_net_routing -layers M6 [get_nets clk_htree_quarter_$index]
+    route_on_layers M6 [get_nets clk_htree_quarter_$index]
     lappend column_nets $net $net
 }
 
@@ -108,7 +108,7 @@ foreach column $columns net $column_nets index {0 1 2 3} {
         set term [$inst findITerm clk]
         $term disconnect
         $term connect $leg
-        set_net_routing -layers M7 [get_nets clk_tap_$slice]
+        route_on_layers M7 [get_nets clk_tap_$slice]
     }
 }
 

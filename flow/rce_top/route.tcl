@@ -28,5 +28,5 @@ write_db $out/grt.odb
 # detailed route
 set_thread_count $::env(THREADS)
 detailed_route -output_drc $out/route_drc.rpt -verbose 1
-check_wiring
+wiring_faults
 write_db $out/route.odb

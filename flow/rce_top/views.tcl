@@ -1,5 +1,6 @@
 source flow/common/libs.tcl
 source flow/common/checks.tcl
+source tools/layout_hooks.tcl
 set out $::env(TOP_OUT)
 set slice_lef $::env(SLICE_LEF)
 set slice_lib [expr {[info exists ::env(SLICE_LIB)] ? $::env(SLICE_LIB) : ""}]
