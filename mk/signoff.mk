@@ -9,6 +9,8 @@ FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF
   SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(FLAT_SLICE_SPEF)
 SLICE_SIGNOFF_TARGETS ?= slice-gds slice-views
 SIGNOFF_JOBS ?= 4
+# --release for the release bars, under which nothing may be open
+SIGNOFF_RUN_FLAGS ?=
 
 # one timer session for each mode and corner, side by side; every session must pass
 # $(1): script, $(2): result folder, $(3): sessions as MODE:CORNER, $(4): extra environment
@@ -66,14 +68,19 @@ signoff:
 	$(MAKE) --no-print-directory macro-views || failed="$$failed macro-views"; \
 	$(MAKE) --no-print-directory $(SLICE_SIGNOFF_TARGETS) || failed="$$failed slice-layout"; \
 	$(MAKE) --no-print-directory top-gds top-picture || failed="$$failed top-layout"; \
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/rce_slice.toml > $(BUILD)/rce_top/signoff_rce_slice.log 2>&1 || failed="$$failed signoff:rce_slice"; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS) signoff/rce_slice.toml > $(BUILD)/rce_top/signoff_rce_slice.log 2>&1 || failed="$$failed signoff:rce_slice"; \
 	tail -1 $(BUILD)/rce_top/signoff_rce_slice.log; \
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/rce_top.toml > $(BUILD)/rce_top/signoff.log 2>&1 || failed="$$failed signoff:rce_top"; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS) signoff/rce_top.toml > $(BUILD)/rce_top/signoff.log 2>&1 || failed="$$failed signoff:rce_top"; \
 	tail -1 $(BUILD)/rce_top/signoff.log; \
 	for check in flat-timing flat-timing-selftest clock-check clock-check-selftest check-floorplan check-floorplan-selftest \
-	    level-shares level-shares-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest slice-budgets slice-budgets-selftest; do \
+	    level-shares level-shares-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest slice-budgets slice-budgets-selftest \
+	    handoff handoff-selftest gds-repeat gds-repeat-selftest gds-merge-selftest; do \
 	  $(MAKE) --no-print-directory $$check FLOORPLAN_STAGE=final || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every level and check passed"
 
-.PHONY: flat-timing flat-timing-selftest flat-timing-half-period clock-check clock-check-selftest clock-check-tight signoff
+# the same with the release bars
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_RUN_FLAGS=--release
+
+.PHONY: release flat-timing flat-timing-selftest flat-timing-half-period clock-check clock-check-selftest clock-check-tight signoff
