@@ -574,46 +574,274 @@ spread under the column-0 south slice.
 Clock tree
 ==========
 
-A scripted H-tree carries ``clk`` from the south pin up the centre channel on M7 to the spine
-centre, then on M6 to the quarter points and the column centres, and on short M7 legs to each
-slice's clock pin. The eight tap arrivals lie within 20 ps. The spine registers hang on local trees
-from the column nodes, balanced to the slice port registers.
-
-Synthesis gives one clock gate to each enable, and a few enable groups of the spine spread along it
-(a merge station's result bits span about 80 um). Such a gate would need a deep tree of its own,
-later than every other branch. The tree script therefore copies a gate for each 20 um stretch of its
-registers and places the copy among them before the local trees are built.
+``clk`` reaches a core flop through three trees. A scripted H-tree carries it from the south pin to
+the eight slice clock pins, the slice tree carries it on to the slice's flops and register
+files, and local trees built from the H-tree's column nodes carry it to the spine's flops. The
+divider's clock gate has a separate branch. ``flow/rce_top/htree.tcl`` builds the H-tree, the
+divider branch, the gate copies and the spine's local trees in the top's clock tree stage, on the
+placed top.
 
 .. list-table:: Insertion budget
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 52 16 16 16
 
    * - part
      - budget
      - limit
+     - release 1.0, SS
    * - H-tree, south pin to slice clock pin
      - 280 ps
      -
+     - 274 to 283 ps (placement parasitics)
    * - slice tree, clock pin to flop
      - 260 ps
      -
+     - 258.3 ps (slice alone)
    * - total to a core flop
      - 540 ps
      - 595 ps
+     - 543.4 ps (a command ingress register)
    * - through the divider gate to a ``clk_axi`` flop
      - about 640 ps
      - 714 ps
+     - 533.8 ps
 
-Flat skew across all core flops is 100 ps or less. The west input, route and east output registers
-are clocked at the mean arrival of the tree, and the port budgets count from that arrival, so the
-insertion delay cancels at the ports.
+Flat skew is 100 ps or less over the flops of each clock. The tap arrivals lie within 20 ps. The
+header, command and result port registers of the spine are clocked at the mean arrival of the tree,
+and the port budgets count from that arrival, so the insertion delay cancels at the ports.
 
-Macro clock pins are taken from a point of the slice tree ahead of the registers, so the macro clock
-arrives at least 30 ps early at the fast corner (about 60 ps at the slow corner). The typical-only
-macro views ask for 50 ps of input hold at every corner (an estimate), which the advance meets with
-the register's clock-to-output delay rather than with buffers. Read data gains the same time, and
-the address and write paths have the slack to give it. Registers that drive a macro pin directly
-are not LVT or SLVT.
+H-tree
+------
+
+The script finds its end points by query, so it follows the floorplan. The taps are the ``clk``
+pins of the ``rce_slice`` instances, taken at the centre of their pin shapes. The columns are the
+taps' x positions. The spine's mid line lies halfway between the lowest and the highest tap, which
+the mirrored north row keeps at equal distance from both rows. The quarter points lie halfway
+between columns 0 and 1 and between columns 2 and 3, and the centre halfway between the quarter
+points. The root is placed just inside the south edge above the ``clk`` pin.
+
+.. list-table:: H-tree levels
+   :header-rows: 1
+   :widths: 14 40 34 12
+
+   * - level
+     - buffer
+     - net
+     - layer
+   * - trunk
+     - 1, above the ``clk`` pin
+     - up the centre channel to the centre buffer
+     - M7
+   * - half
+     - 1, at the centre on the mid line
+     - along the spine to the quarter buffers
+     - M6
+   * - quarter
+     - 2, at the quarter points on the mid line
+     - along the spine to two column centres, feeding the legs and local roots of both
+     - M6
+   * - leg
+     - 8, at the column centres, one row south or north of the mid line
+     - to one slice clock pin
+     - M7
+
+The H-tree buffers are BUFx16f (RVT), so a tap is four buffers from the pin. Each level's net is
+held to its layer. The slice clock pins are moved from ``clk`` to their leg nets, and once all
+branches are built ``clk`` drives the trunk buffer alone.
+
+Divider branch
+--------------
+
+The divider's gate (``u_clock_div.u_gate.u_cell``) is found as the source pin of the generated
+clock ``clk_axi`` in the constraints. Its clock input is moved to a separate net, driven from the
+trunk by a BUFx16f one row south of the centre buffer, ahead of the H-tree's branches. The
+``clk_axi`` tree behind the gate is deeper than a column's local tree, and a gate clocked from a
+column node put the ``clk_axi`` flops about 110 ps after the ``clk`` flops. The branch is then
+delayed with the local roots (see Balancing below).
+
+Behind the gate the loads are split between two roots, each a BUFx16f 3 um from the gate's output.
+``clk_axi_gates`` takes the clock gates behind the divider and ``clk_axi_registers`` takes the other
+loads, mainly flops. A gated flop comes about 80 ps after an ungated one, by its gate and the tree
+behind it, which alone spread the ``clk_axi`` flops over 100 ps. With a root for each kind, the
+faster one is delayed to the slower one. The script stops with an error when either root would have
+no load.
+
+When the gate's output net reaches the ``axi_clk`` port directly, the script moves the gate's loads
+to a net of their own and places a BUFx12f at the gate to drive the port, because the wire to the
+south edge would otherwise load the gate's weak output. In the release layout the port already had
+an output buffer from placement, and no such buffer was added.
+
+Clock gate copies
+-----------------
+
+Synthesis gives one clock gate to each enable, and a few enable groups of the spine spread along it
+(a merge station's result bits span about 80 um). Such a gate would need a deep tree of its own,
+later than the other branches. For each gate but the divider's, the script sorts the flops behind
+it by x and cuts them into stretches of at most 20 um, measured from each stretch's first flop.
+Each stretch after the first gets a copy of the gate, with the same clock, enable and test enable,
+placed at the mean position of its flops. A copy clocked from ``clk`` joins the spine's sinks. The
+release layout has 7 copies.
+
+Local trees
+-----------
+
+The remaining clock pins on ``clk`` are the spine's sinks: flops, the 32 lockup latches, clock
+gates and gate copies. Each sink goes to the nearest column and to one of four roots there, so that
+gated flops can be balanced against ungated ones by delaying the faster root. Port registers are
+the flops that start or end a path at the ``hdr_*``, ``cmd_*`` and ``res_*`` ports, found by query.
+Where such a flop is behind a gate, the gate takes its place.
+
+.. list-table:: Local roots of column *c*
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - root net
+     - sinks
+     - offset east of the column centre
+   * - ``clk_spine_c``
+     - flops and lockup latches
+     - 3 um
+   * - ``clk_gates_c``
+     - clock gates
+     - 6 um
+   * - ``clk_ports_c``
+     - port registers
+     - 9 um
+   * - ``clk_port_gates_c``
+     - clock gates in front of port registers
+     - 12 um
+
+A root is made only where it has sinks, as a BUFx16f on the mid line fed by its column's quarter
+net. The release layout has 12 roots for 1,132 sinks, 64 of them port registers or the gates in
+front of them. The tree buffers are then legalized and fixed in place.
+
+The tree builder (``clock_tree_synthesis``) then builds a tree on the output net of each clock gate
+and on each local and ``clk_axi`` root, with BUFx4, BUFx6f, BUFx8 and BUFx12f (RVT), a skew target of 25 ps and
+wires priced on M5. A gated net left off the list would stay unbuffered. The gate nets are listed
+first, deepest gate first, so each tree is built knowing the latency of the trees behind its sinks.
+
+Balancing
+^^^^^^^^^
+
+All delays are measured at the slow corner on placement parasitics. The faster ``clk_axi`` root is
+delayed first, to the mean flop arrival of the slower one. The local roots and the divider branch
+are then delayed to one target, the later of the latest root's mean flop arrival and the mean tap
+arrival plus the slice's port latency. The slice's latency is read from its Liberty view
+(``max_clock_tree_path`` at the sharpest edge), which stands for its port registers, since the
+earliest sinks in the slice are the register files, whose clocks are advanced on purpose. In both
+steps a root takes BUFx4 delay cells at its output one at a time, and stops before the cell that
+would overshoot its target by more than half a step, at 12 cells at most. The tree buffers and the
+H-tree's nets are then kept from later repair (``set_dont_touch``).
+
+The figures below come from the clock tree stage of the release 1.0 layout (run record "Release
+1.0").
+
+.. list-table:: Tree build of release 1.0 (clock tree stage, SS, placement parasitics)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - value
+   * - buffers placed by the script
+     - 27 BUFx16f (12 H-tree, 1 divider branch, 2 ``clk_axi`` roots, 12 local roots)
+   * - clock gate copies
+     - 7
+   * - local trees and their buffers
+     - 416 trees, 568 buffers
+   * - slice port latency from the slice's view
+     - 231.0 ps
+   * - ``clk_axi`` roots, mean flop arrival
+     - 444.3 ps (gates), 449.0 ps (registers, after 3 delay cells)
+   * - balance target
+     - 508.8 ps
+   * - delay cells
+     - 49 on 14 roots, 1 to 7 each
+
+Checks and figures
+------------------
+
+The script stops with an error when a slice clock pin is not on ``clk``, when the taps are not eight
+or do not stand in four columns, when a pin has no shape, when ``clk`` still drives a pin
+besides the trunk buffer, when a root has no flop behind it and when a flop has no rising clock
+arrival. It prints the nodes, the number of gate copies, buffers, sinks and roots, the range of tap
+arrivals and each root's mean after its delay cells. It does not measure skew after routing. Tap
+spread, insertion delay and skew are checked by ``make clock-check`` on the extracted flat layout
+at each corner.
+
+.. list-table:: Clock check of release 1.0 (function mode, extracted, run record "Release 1.0")
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - figure
+     - SS
+     - TT
+     - FF
+     - limit
+   * - tap arrival spread
+     - 4.9 ps
+     - 5.0 ps
+     - 4.9 ps
+     - 20 ps
+   * - insertion, ``clk``
+     - 543.4 ps
+     - 391.7 ps
+     - 309.5 ps
+     - 595 ps
+   * - insertion, ``clk_axi``
+     - 533.8 ps
+     - 374.0 ps
+     - 286.1 ps
+     - 714 ps
+   * - skew over the 38,028 ``clk`` flops
+     - 61.8 ps
+     - 40.3 ps
+     - 33.1 ps
+     - 100 ps
+   * - skew over the 452 ``clk_axi`` flops
+     - 36.0 ps
+     - 25.2 ps
+     - 20.1 ps
+     - 100 ps
+
+Skew is taken between the midpoints of early and late arrival, so the 5% derate of the whole tree
+does not count as skew. Before the ``clk_axi`` roots were split, the ``clk_axi`` flops spread over
+103.5 ps at SS. Their earliest were AXI data registers behind the divider's gate alone (427 ps
+midpoint) and their latest the flops behind a second gate (531 ps), and the clock check then held
+the limit to the ``clk`` flops only (run record "Top: clk_axi skew").
+
+Slice tree
+----------
+
+The slice's register tree is built from its clock pin with LVT buffers (BUFx2 to BUFx16f) at a skew
+target of 40 ps, with the register-file clock pins taken off while it is built. The register files
+then hang on a separate branch. Three trunk buffers beside the root take the clock pin's net,
+one for each half of the peer row and one for the descriptor and free-list macros, and each macro
+gets its own BUFx12f at its clock pins. BUFx12f stages ahead of the register tree's root, which the
+macros skip, make the macro clock arrive early. Stages are added, two at least and four at most,
+until the fast corner's lead is 35 ps or more, and the slice's clock tree stage stops with an error
+under 30 ps. The release 1.0 slice has two.
+
+The typical-only macro views ask for 50 ps of input hold at every corner (an estimate), which the
+advance meets with the register's clock-to-output delay rather than with buffers. Read data gains
+the same time, and the address and write paths have the slack to give it. Registers that drive a
+macro pin directly are not LVT or SLVT.
+
+.. list-table:: Slice tree of release 1.0 (final stage, extracted, slice alone)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - SS
+     - FF
+   * - flop arrival, 4,425 flops
+     - 234.4 to 253.2 ps
+     - 132.4 to 146.8 ps
+   * - skew
+     - 18.8 ps
+     - 14.3 ps
+   * - register-file clock lead over the mean flop arrival
+     - 117.0 ps
+     - 63.3 ps
 
 Power
 =====
@@ -634,42 +862,115 @@ alone, at the north and south edges of the die, so rows of bumps are placed over
 Test
 ====
 
-Every flop is on a scan chain. A slice has four chains of about 1,100 flops. At the top each of the
-16 chains passes a spine segment and two chains of one slice. The ASAP7 scan flop has only an
-inverted output, so chains invert and the shift simulation allows for that. Where a top chain enters
-or leaves its slice it changes clock branch, from the spine's local tree to the slice's tap or back.
-A lockup latch (DLLx1, open while ``clk`` is low) stands on the spine side of both crossings, so a
-top chain holds two latches. A slice has one clock tree, and its chains need none. Clock gating is used
-throughout. Register groups with a load enable are gated by ICGx1 cells, and every gate takes
-``scan_en`` as its test enable.
+Every flop is on a scan chain. A slice has four chains of 1,106 or 1,107 flops. At the top each of
+the 16 chains passes a segment of spine flops and two chains of one slice. The spine's flops are cut
+west to east into 16 segments of equal count, so every top chain holds the same number of flops
+(2,405) and a full load takes 2,405 shift cycles. The ASAP7 scan flop has only an inverted output,
+so chains invert and the shift simulation allows for that. Where a top chain enters or leaves its
+slice it changes clock branch, from the spine's local tree to the slice's tap or back. A lockup
+latch (DLLx1, open while ``clk`` is low) stands on the spine side of both crossings, so a top chain
+holds two latches. A slice has one clock tree, and its chains need none. No chain ends on the first
+stage of a synchronizer.
+
+Clock gating
+============
+
+Register groups with a load enable are gated by ICGx1 cells, which synthesis infers from the
+enables of the RTL, and every gate takes ``scan_en`` as its test enable. Every gate's enable
+includes its domain's synchronous reset. The match array's age matrix loads as a whole when a posted
+receive is inserted, so its 630 flops a slice sit behind gates as well. ``make level-shares`` reports
+the share of gated flops on the routed layouts and lists every ungated register.
+
+.. list-table:: Gated flops on the routed layouts
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - level
+     - flops
+     - gated
+     - clock gates
+   * - ``rce_slice``
+     - 4,425
+     - 4,250 (96.0%)
+     - 719
+   * - ``rce_top`` (spine)
+     - 3,080
+     - 2,303 (74.8%)
+     - 402, with 184 flops behind the divider's gate alone
+
+.. list-table:: Ungated register groups
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - level
+     - registers
+     - reason
+   * - slice
+     - valid, winner and release bits of the match array (108 flops), the port, filter and result
+       valid bits, the loop and forwarding selects, and the descriptor and free-list strobes
+     - they load in every cycle, so a gate would never close
+   * - slice
+     - free-list count (9), free-list write word select (8), peer write word select (7) and other
+       sets of up to six bits
+     - sets too small to pay for a gate
+   * - top
+     - route register of the header ingress (86), station and merge-station valid bits, column
+       reset copies, credit returns of the command ingress (96), reset synchronizers (13)
+     - they load in every cycle, or are synchronizers that must see every edge
+   * - top
+     - the AXI registers and the context table's enables behind the divider's gate alone (184)
+     - gated by the divider's gate, which opens every other ``clk`` cycle, but written with load
+       enables that synthesis did not turn into gates
+   * - top
+     - the status counters of the egress (396 flops) and the copy held for an AXI read (32)
+     - written with load enables, but synthesis left them ungated; the cause was not found, and
+       gating them is an open item
+
+The age matrix's gating was added under RTL freeze. The testbench, the mutant draw of the slice and
+the equivalence proof of the slice passed on it, and the power of the workload run is given in the
+run record "Slice: age-matrix clock gating and outline".
 
 Timing budgets
 ==============
 
-Top ports follow the requirements, counted from the mean clock arrival at the port registers.
+Top ports follow the requirements, counted from the mean clock arrival at the port registers. The
+minimum delays are 0.
 
 .. list-table:: Top port budgets (``func``)
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 40 30 30
 
    * - ports
      - delay
      - reference
-   * - ``hdr_*`` inputs
+   * - ``hdr_valid``, ``hdr_data``
      - 450 ps input
      - ``clk``
-   * - ``cmd_*`` inputs
+   * - ``hdr_credit``, ``hdr_online``
+     - 450 ps output
+     - ``clk``
+   * - ``cmd_valid``, ``cmd_data``
      - 555 ps input
      - ``clk``
-   * - ``res_*`` outputs
+   * - ``cmd_ready``
+     - 555 ps output
+     - ``clk``
+   * - ``res_valid``, ``res_data``
      - 500 ps output
      - ``clk``
    * - ``axi_*``
      - 1.2 ns input and output
      - ``axi_clk``
-   * - ``scan_*``, and every port in ``shift``
-     - 40% of the period
+   * - ``scan_*``
+     - 445 ps (40% of the period) input and output
      - ``clk``
+   * - every port in ``shift``
+     - 40% of the 10 ns period
+     - ``clk``
+
+``rst_n`` and ``axi_rst_n`` each enter a two-flop synchronizer. Their wire to the first stage is
+bounded to one ``clk`` period without clock latency, and their hold check is dropped, because the
+synchronizer absorbs the phase.
 
 Setup uncertainty is 33 ps, hold uncertainty 8 ps and OCV 5%. Placed timing at the slow corner must
 be within about 5% of the period before routing starts.
@@ -677,10 +978,24 @@ be within about 5% of the period before routing starts.
 Slice port budgets
 ------------------
 
-The slice ports are driven by a header or command station and read by a merge station of the spine.
-The budgets are derived from that path: one station register, its output buffer and the channel wire
-to the slice pin, and the slice's input register (the output path is the mirror image). The figures
-below are the first estimates, at the slow corner for setup and the fast corner for hold.
+Each slice port is a register-to-register path inside the top. In the pipeline (see Data flow) the
+header station of column *c* registers a header in cycle 2 + *c*, and the slice's input port
+register and the peer macros' address pins take it at the next edge. The slice's output port
+register (cycle 8 + *c*) feeds the merge station of its column. Commands and the slice's reset
+copy come from registers of the same column in the same way, and ``ready`` goes to a register of the
+header ingress at the west end. The top's port budgets end and start at the registers at the ends
+of the spine, so no slice path shares a cycle with a top port, and the slice budgets are set by the
+spine's paths alone.
+
+Both ends of these paths count from the mean clock arrival at their port registers. The top's tree
+delays the spine's roots to the slices' port registers (see Clock tree), so a station and the slice
+register that it feeds differ in clock by the skew alone, for which 50 ps is allowed.
+
+A station sits at its column centre. The header and command pins are in the west half of the slice's
+spine edge and the result pins in the east half, so the farthest pin is about 57 um along the edge
+and 12 um across half the spine from its station. With detours the wire is taken as up to 100 um
+with one repeater. The first budgets were estimated from these distances, at the slow corner for
+setup and the fast corner for hold.
 
 .. list-table:: Station to slice input register, setup (SS)
    :header-rows: 1
@@ -731,59 +1046,115 @@ below are the first estimates, at the slow corner for setup and the fast corner 
    * - slice share: clock to output (80), register to pin (20), setup uncertainty (33)
      - 133, of 511 available
 
+An even split of 400 ps each way came first. It counted the slice's input path to a register at the
+pin only, and left the merge station's select out, and was replaced by the figures above before any
+layout.
+
 For hold at the fast corner the station's clock-to-output delay (about 18 ps) and the shortest
 station-to-pin wire (about 25 ps), less an early station clock of 25 ps, deliver data no earlier than
-about 20 ps after the clock. The first budgets therefore gave a minimum input delay of 0.020 ns. At
-the output, a 25 ps minimum wire, a 10 ps station hold time and a late station clock of 25 ps gave a
-minimum output delay of −0.010 ns.
+about 20 ps after the clock, which gave a minimum input delay of 0.020 ns. At the output, a 25 ps
+minimum wire, a 10 ps station hold time and a late station clock of 25 ps require the data to hold
+until 10 ps after the clock, which gave a minimum output delay of −0.010 ns.
 
 Rebudget from flat timing
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The budgets were set again once, from flat timing of the routed slice of 00:39 and top of 02:46
-(``make slice-budgets``, ``scripts/slice_budgets.tcl``). For every pin of every slice instance it
-measures, against that instance's mean register clock arrival, the latest and earliest input data at
-the pin and the time the top needs after each output pin, at both corners. The worst over the eight
-slices:
+The budgets were set again once, from flat timing of the routed slice of 00:39 and the routed top of
+02:46, with ``make slice-budgets`` (``scripts/slice_budgets.tcl``). On that layout flat timing met
+with +131.9 ps of setup at SS and +2.9 ps of hold at FF (run table, row ``top_flat_0332``).
 
-.. list-table:: Measured at the slice pins (ps)
+The check measures each pin of the eight slice instances at both corners, against that instance's
+mean register clock arrival (register files left out). An input is read at the cells that it drives
+inside the slice, and its figures are the latest and the earliest data arrival there. An output is
+read at the cell that drives it, and its figures are the time the top needs after the mean clock
+edge (the mean plus the period, less the required time) and the hold time it needs. The slice's wire
+between that cell and its pin therefore counts on the top's side. The worst over the eight slices:
+
+.. list-table:: Measured at the slice pins, layout of 00:39 and 02:46 (ps)
    :header-rows: 1
-   :widths: 34 18 16 32
+   :widths: 22 14 26 12 26
 
    * - group
      - setup (SS)
+     - at
      - hold
-     - first budget (max, min)
+     - at
    * - header inputs
      - 434.3
+     - slice 7, ``hdr_data[3]``
      - 14.2 (FF)
-     - 450, 20
+     - slice 4, ``hdr_data[73]``
    * - command inputs
      - 427.0
+     - slice 4, ``cmd_data[3]``
      - 12.2 (FF)
-     - 450, 20
+     - slice 1, ``cmd_data[42]``
    * - ``rst_n``
      - 308.6
+     - slice 3
      - 30.1 (FF)
-     - 450, 20
+     - slice 4
    * - result outputs
      - 678.1
+     - slice 5, ``res_valid``
      - −24.2 (SS)
-     - 600, −10
+     - slice 2, ``res_data[109]``
    * - ``cmd_credit``, ``ret_drop``
      - 314.4
+     - slice 4, ``ret_drop``
      - −23.3 (SS)
-     - 600, −10
+     - slice 1, ``cmd_credit[0]``
    * - ``ready``
      - 639.7
+     - slice 3
      - 24.3 (FF)
-     - 600, −10
+     - slice 0
 
-The top used more than the first budgets at three places: its result path needs 678 ps after the
+The top used more than the first budgets at three places. Its result path needs 678 ps after the
 slice pin (the merge station's select), input data can arrive 12 ps after the clock, and the top
-needs outputs held 24 ps. Flat timing still met because the slice had slack behind those pins. The
-new budgets are the measured worst with 30 ps of setup and 10 ps of hold margin, rounded to 5 ps
-against the slice. Their hold buffers at the inputs cost about 400 cells, for which the core was
+needs outputs held 24 ps. Flat timing still met because the slice had slack behind those pins (its
+output path takes about 133 ps of the 511 ps left to it).
+
+Each new budget is the worst measured figure of the ports that share it, with 30 ps of setup margin
+and 10 ps of hold margin, rounded to 5 ps against the slice (``BUDGET_SETUP_MARGIN`` and
+``BUDGET_HOLD_MARGIN`` in ``mk/budgets.mk``).
+
+.. list-table:: New budgets (ps)
+   :header-rows: 1
+   :widths: 18 14 30 14 12 12
+
+   * - budget
+     - first
+     - set by
+     - measured
+     - with margin
+     - new
+   * - input, max
+     - 450
+     - slice 7 ``hdr_data[3]``, SS
+     - 434.3
+     - 464.3
+     - 465
+   * - input, min
+     - 20
+     - slice 1 ``cmd_data[42]``, FF
+     - 12.2
+     - 2.2
+     - 0
+   * - output, max
+     - 600
+     - slice 5 ``res_valid``, SS
+     - 678.1
+     - 708.1
+     - 710
+   * - output, min
+     - −10
+     - slice 2 ``res_data[109]``, SS
+     - −24.2
+     - −34.2
+     - −35
+
+The input hold budget of 0 added about 400 hold buffers at the slice inputs, for which the core was
 widened (see Floorplan).
 
 The routed slice's timing views leave slack behind most pins, which the top's repairs would spend, so
@@ -794,6 +1165,36 @@ its hold budget allows at the fast corner. Sign-off and flat timing read the rea
 ``make slice-budgets`` measures every slice pin in flat timing against the slice constraints and
 fails on a pin beyond its budget.
 
+.. list-table:: Slice pins on the signed-off layouts (slice of 05:12, top of 05:50, 2,472 pins, ps)
+   :header-rows: 1
+   :widths: 18 34 16 16 16
+
+   * - budget
+     - worst pin
+     - measured
+     - budget
+     - headroom
+   * - input, max
+     - slice 7 ``hdr_data[11]``, SS
+     - 368.1
+     - 465
+     - 96.9
+   * - input, min
+     - slice 2 ``cmd_data[26]``, FF
+     - 11.6
+     - 0
+     - 11.6
+   * - output, max
+     - slice 5 ``res_valid``, SS
+     - 519.1
+     - 710
+     - 190.9
+   * - output, min
+     - slice 2 ``res_data[63]``, SS
+     - −26.5
+     - −35
+     - 8.5
+
 .. list-table:: Slice SDC port budgets (``func``, relative to the mean clock arrival at the slice port registers)
    :header-rows: 1
    :widths: 45 20 20 15
@@ -802,18 +1203,18 @@ fails on a pin beyond its budget.
      - max
      - min
      - share of period
-   * - inputs ``hdr_*``, ``cmd_valid``, ``cmd_data``, ``rst_n``
+   * - inputs ``hdr_*``, ``cmd_valid``, ``cmd_data``, ``rst_n``, ``scan_en``, ``scan_in``
      - 0.465 ns
      - 0
      - 42%
-   * - outputs ``res_*``, ``cmd_credit``, ``ret_drop``, ``ready``
+   * - outputs ``res_*``, ``cmd_credit``, ``ret_drop``, ``ready``, ``scan_out``
      - 0.710 ns
      - −0.035 ns
      - 64%
-   * - ``scan_*``, and every port in ``shift``
-     - 40%
+   * - every port in ``shift``
+     - 4.0 ns
      - 0
-     - of 10 ns
+     - 40% of 10 ns
 
 The slice SDC applies these delays with the clock's source latency set to the slice tree's insertion
 at the port registers, so the insertion cancels as it does at the top.
