@@ -29,3 +29,5 @@ slice_core_109728,rce_slice,final (core 109.728 um; utilization 51.7%; whole sig
 top_lockups_gate_copies,rce_top,final of 04:52 (32 lockup latches; 6 gate copies; flat SS +111.9 FF hold +2.4; clk skew 72.5 ps),0.0781,0.0,0.0024,grt 0 edges short,0,2878.4,runs/rce_top_lockups_gates.rst
 slice_budgets_core_110592,rce_slice,final + whole sign-off PASS (budgets 465/0 in 710/-35 out; core 110.592 um; 51.7%),0.1354,0.0,0.0114,grt 3 edges short before repair,0,3035.9,runs/rce_slice_resize.rst
 top_budget_views,rce_top,final (slice budget views; flat SS +91.7 FF hold +2.4; 2472 slice pins within budget; clk skew 54.5 ps),0.0841,0.0,0.0024,grt 0 edges short (17 tracks over adjusted capacity),0,2894.7,runs/rce_top_signoff.rst
+slice_age_gating_outline,rce_slice,final + whole sign-off (age matrix gated 96.0%; die 114.048 x 103.68 um; record renewed),0.0746,0.0,0.0120,,0,3055.0,runs/rce_slice_age_gating.rst
+top_clk_axi_roots_chains,rce_top,final (clk_axi roots split: clk_axi skew 36.0 ps SS; 16 chains of 2405; flat SS +68.3 FF hold +2.6),0.0893,0.0,0.0026,,0,,runs/rce_top_clk_axi_skew.rst
