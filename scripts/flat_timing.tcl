@@ -75,6 +75,49 @@ proc worst {side} {
 }
 set setup_ps [worst max]
 set hold_ps [worst min]
+
+# slice boundaries: the worst slack of the paths through each slice's input and output pins
+sta::find_requireds
+set boundary [open $out/${tag}_slices.txt w]
+puts $boundary [format "%-22s %12s %12s %12s %12s" slice "in setup" "in hold" "out setup" "out hold"]
+foreach slice $slices {
+    set name [get_full_name $slice]
+    set row {}
+    foreach direction {input output} {
+        # A slice pin has no timing node, so paths are read at the cells on its net inside the slice.
+        set pins {}
+        foreach pin [get_pins -quiet $name/* -filter "direction == $direction"] {
+            if {[string match {*/clk} [get_full_name $pin]]} continue
+            foreach inner [get_pins -quiet -of_objects [get_nets -quiet $name/[get_property $pin lib_pin_name]]] {
+                if {![get_property $inner is_hierarchical] && [get_property $inner direction] eq $direction} {
+                    lappend pins $inner
+                }
+            }
+        }
+        if {![llength $pins]} {
+            puts "FAIL $mode $corner: $name has no $direction pins"
+            exit 1
+        }
+        foreach side {max min} {
+            set slacks {}
+            foreach pin $pins {
+                foreach vertex [$pin vertices] {
+                    foreach edge {rise fall} {
+                        set paths [$vertex path_iterator $edge $side]
+                        while {[$paths has_next]} {
+                            set value [sta::time_sta_ui [[$paths next] slack]]
+                            if {abs($value) < 1e6} { lappend slacks $value }
+                        }
+                        $paths finish
+                    }
+                }
+            }
+            lappend row [expr {[llength $slacks] ? [format %.1f [tcl::mathfunc::min {*}$slacks]] : "untimed"}]
+        }
+    }
+    puts $boundary [format "%-22s %12s %12s %12s %12s" $name {*}$row]
+}
+close $boundary
 set summary [open $out/${tag}.txt w]
 puts $summary "mode $mode corner $corner setup_ps $setup_ps hold_ps $hold_ps"
 close $summary
