@@ -83,3 +83,113 @@ No formal proof of these was run; each mutant, applied by hand to every
 instance, passes the whole bench, which agrees with the reasons. The whole
 sign-off run recorded in ``runs/rce_top_signoff.rst`` gives the check's own
 figure on the new testbench.
+
+Third follow-up
+---------------
+
+A rerun of the draw on the RTL with the gated age matrix (``signoff run -j 4
+signoff/rce_top.toml --only mutants``, 698 s) left the same six survivors with
+the same descriptions. None of them can be told apart by legal stimulus, so
+each is now settled by a proof: a miter of the original and the mutated unit
+in SymbiYosys, with the legal-use rules of *Hubnerite-RCE port and register
+interface* as assumptions. The job files are in ``formal/``, and the mutated
+module is made at run time from a patch applied to a copy of the RTL. Mutant
+21 rewires a reset inside ``rce_top``, so its harness wires the op port both
+ways instead. ``make mutant-proofs`` runs every proof and fails unless sby
+reports PASS, so a failed, undecided or timed-out proof fails the target.
+
+The figures below come from one ``make -j 4 mutant-proofs`` run on the
+working tree of commit 80dc521 (3 min 30 s together with the self-test).
+
+===  ====================  =============================  ==================  ===========  ======
+no.  job file              unit in the miter              engine              result       time
+===  ====================  =============================  ==================  ===========  ======
+10   ``top_010.sby``       context table, driven by the   PDR (unbounded)     proven       190 s
+                           register block, clock divider
+                           and reset synchronizers
+11   ``top_011.sby``       register block, with the same  k-induction, k = 6  proven       3 s
+                           clocks and resets
+21   ``top_021.sby``       op port with both wirings of   PDR (unbounded)     proven, see  4 s
+                           its joint reset                                    below
+90   ``top_090.sby``       descriptor store               k-induction, k = 2  proven       22 s
+101  ``top_101.sby``       free list                      k-induction, k = 2  proven       161 s
+102  ``top_102.sby``       register-file model of peer    k-induction, k = 4  proven       13 s
+                           bank 2, in the slice's peer
+                           path
+===  ====================  =============================  ==================  ===========  ======
+
+Each proof asserts that the outputs of the two copies agree and, as auxiliary
+invariants, that their registers agree, except the register that the mutant
+may change without effect, for which it asserts the condition under which that
+register is read. The proof of mutant 21 compares outputs only, since the two
+epochs may differ. The two copies start from the same power-up state, except
+in the proof of mutant 10, where each table starts from any. The clock gate of
+``clk_axi`` is taken as an enable of the ``clk`` flops (Yosys's
+``formalff -declockgate``), which is exact for the gate's latch model.
+
+Assumptions, taken from the sections *Header stream*, *AXI4-Lite port* and
+*Resets* of that document:
+
+- power-up with both resets low together for eight ``clk`` cycles, and every
+  later reset as long as the minimum reset lengths require (10, 11, 21),
+- the AXI master's valids low while ``axi_rst_n`` is low and rising only at an
+  ``axi_clk`` edge after it, as AXI requires of a master in reset (10),
+- no header or op at a slice port before the slice's peer banks are cleared,
+  which the spine ensures by holding ``hdr_online`` low (102).
+
+Mutant 10 needs the AXI rule. The table can only be written during its reset
+when a joint reset freezes the register block in WRITE_GRANT and the first
+``axi_clk`` edge after it finds both valids high. Without the rule the miter
+fails (self-test, counterexample at frame 31). Mutant 11 clears bit 0 of the
+counter select only in cycles where no counter read is pending, and the proof
+shows the selects equal whenever ``count_request`` is high. The egress loads
+its held count only under ``count_request``, so the miter leaves the egress
+out and gives both copies one count value. This step is read from the RTL,
+not proven. Mutant 90 loads the descriptor word register on every cycle, and
+the register is read only while its valid is high. Mutant 101 sets bit 6 of
+the free list's read pointer, and bits 7:2 of that pointer feed only their own
+incrementer.
+
+Mutant 102 does not do what the earlier reason assumed. In the mutated netlist
+the stuck mask pin drives the write enable of bit 1 of the word, not bit 0, so
+the argument about bit 0 of a stored window did not cover it. Every peer write
+carries the whole entry as the filter last saw it, so a write without the
+window group writes back the window that is stored. The proof tracks one word
+of the bank, chosen freely, and carries auxiliary invariants for every copy of
+its entry in the pipeline and for bit 0 of the stored window.
+
+Mutant 21 is proven only with a model of the op pipeline in place of the path
+from the header ingress through the slices to the egress: one op is in flight
+at a time, its result returns the epoch it left with, and a core reset clears
+it. The model is read from the RTL (the ingress puts the epoch into tag bit 0
+of the op, the slice returns that bit as result bit 23, and the core reset
+clears the valid of every stage on the way) and is not proven. With a model
+that returns the original's epoch to both ports, the miter fails (self-test,
+frame 42), so the mutant is harmless only because each port gets its own epoch
+back. The model stays an open obligation of this proof.
+
+``make mutant-proofs-selftest`` runs four bad miters, each of which must fail:
+mutant 10 without the AXI rule, mutant 21 with one epoch returned to both ports, mutant 90
+with one descriptor bit flipped in the mutated copy, and mutant 102 with
+headers let in before the banks are cleared. The last fails on one of its own
+auxiliary invariants, which shows that the port rule is needed by the proof as
+written, not that the mutant is visible without it.
+
+::
+
+   [top_010_proof] engine_0: Property proved.  Time =   174.73 sec
+   [top_011_proof] summary: successful proof by k-induction.
+   [top_021_proof] engine_0: Property proved.  Time =     3.45 sec
+   [top_090_proof] summary: successful proof by k-induction.
+   [top_101_proof] summary: successful proof by k-induction.
+   [top_102_proof] summary: successful proof by k-induction.
+   top_090    FAIL         1 s (must be FAIL)
+   top_102    FAIL         4 s (must be FAIL)
+   top_021    FAIL         4 s (must be FAIL)
+   top_010    FAIL        19 s (must be FAIL)
+
+The team's equivalence checker was not used for these proofs. It compares a
+netlist with a reference, and its only input constraint is a held value, so
+it cannot take the AXI and reset rules. The check's own figure is unchanged,
+because the draw still counts these six as survivors. The draw was not run
+again on the testbench of this follow-up.
