@@ -74,7 +74,7 @@ signoff:
 	tail -1 $(BUILD)/rce_top/signoff.log; \
 	for check in flat-timing flat-timing-selftest clock-check clock-check-selftest check-floorplan check-floorplan-selftest \
 	    level-shares level-shares-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest slice-budgets slice-budgets-selftest \
-	    handoff handoff-selftest gds-repeat gds-repeat-selftest gds-merge-selftest; do \
+	    handoff handoff-selftest gds-repeat gds-repeat-selftest gds-merge-selftest mutant-proofs mutant-proofs-selftest; do \
 	  $(MAKE) --no-print-directory $$check FLOORPLAN_STAGE=final || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every level and check passed"
