@@ -1,30 +1,30 @@
 name,figure,value
 rce_slice,bench_latency_cycles,13
 rce_slice,bench_mpps,900.1
-rce_slice,cell_area_um2,2993.01
-rce_slice,core_area_um2,10902.6
+rce_slice,cell_area_um2,3055.03
+rce_slice,core_area_um2,10988.4
 rce_slice,die_area_um2,11824.5
 rce_slice,excepted_endpoints,0
 rce_slice,exceptions,2
-rce_slice,hold_slack_ns,0.011768
+rce_slice,hold_slack_ns,0.012038
 rce_slice,period_ns,1.111
-rce_slice,power_mw,15.2325
-rce_slice,setup_slack_ns,0.137952
+rce_slice,power_mw,14.4947
+rce_slice,setup_slack_ns,0.074626
 rce_slice,synth_cells,14046
 rce_slice,timed_endpoints,21742
-rce_slice,wire_length_um,134353
+rce_slice,wire_length_um,130295
 rce_top,bench_latency_cycles,13
 rce_top,bench_mpps,900.1
-rce_top,cell_area_um2,2894.73
-rce_top,core_area_um2,114455
-rce_top,die_area_um2,120052
+rce_top,cell_area_um2,2820.56
+rce_top,core_area_um2,113655
+rce_top,die_area_um2,119226
 rce_top,excepted_endpoints,8
 rce_top,exceptions,6
-rce_top,hold_slack_ns,0.001754
+rce_top,hold_slack_ns,0.001714
 rce_top,max_delays_ns,1.111
 rce_top,period_ns,1.111
-rce_top,power_mw,129.487
-rce_top,setup_slack_ns,0.093154
-rce_top,synth_cells,10903
-rce_top,timed_endpoints,16612
-rce_top,wire_length_um,275859
+rce_top,power_mw,123.759
+rce_top,setup_slack_ns,0.111976
+rce_top,synth_cells,10904
+rce_top,timed_endpoints,16606
+rce_top,wire_length_um,272450
