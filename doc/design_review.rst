@@ -6,6 +6,7 @@ The architecture was reviewed before design work by working concrete cases throu
 counts against the floorplan, budgets across boundaries and corners, the clock and power plans and
 the design's own hazards. Each finding below has a failing case, and the architecture carries the
 fix. R1 to R15 came from the first reading and S1 to S5 from a second reading of the fixed plan.
+Q1 to Q5 came from a reading of the signed-off design, without running its flow.
 Test names are those of the testbench runs, the directed cases in ``tests/cases`` and the flow's
 checks.
 
@@ -173,3 +174,35 @@ checks.
      - After an AXI reset the AXI ready signals stay low until any outstanding op has returned and
        been discarded, or a core reset has cleared it.
      - bench run test=axi_reset (two short AXI resets with a peer op outstanding, six variants)
+   * - Q1
+     - On the signed-off layout the 452 ``clk_axi`` flops spread over 103.5 ps at SS, and the
+       project's clock check passed because it judged skew on ``clk`` alone.
+     - serious
+     - The clock check holds every clock to 100 ps. The divider's output drives two roots, one for
+       its ungated flops and one for the gates behind it, and the faster is delayed to the slower
+       inside the ``clk_axi`` branch (36.0 ps at SS).
+     - ``make clock-check``, seen to fail on the old layout; run record "Top: clk_axi skew"
+   * - Q2
+     - The match array's age matrix (630 flops a slice) loaded only on an insertion but had no
+       clock gate.
+     - moderate
+     - The matrix loads as a whole under one enable, so synthesis gates it. The specification lists
+       the gated share of each level and every ungated group with its reason.
+     - bench, slice mutants and equivalence in sign-off; ``make level-shares``; run record "Slice:
+       age-matrix clock gating and outline"
+   * - Q3
+     - The top's scan chains held 2,301 to 2,545 flops, so shift time followed the longest.
+     - minor
+     - The spine flops are cut into sixteen equal segments, and every top chain holds 2,405 flops.
+     - ``make check-floorplan`` (chains within 1% of the mean), ``make scan-shift``
+   * - Q4
+     - Seven surviving mutants were argued equivalent without proof.
+     - moderate
+     - Slice mutant 23 of the new draw is killed by a bench step. The other seven are proven
+       equivalent by miters under the interface's legal-use rules.
+     - ``make mutant-proofs``; the mutant run records
+   * - Q5
+     - The GDS merge wrote a time stamp, so a rebuild was not byte-identical.
+     - minor
+     - Both levels' GDS are written with zero time stamps.
+     - ``make gds-repeat``

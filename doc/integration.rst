@@ -16,37 +16,57 @@ pin. The AXI input and output budgets (1.2 ns) count from ``axi_clk``, so the ma
 must be timed against it rather than against a clock divided elsewhere. ``axi_clk`` has no edges
 while both resets are asserted, so the master must not need its clock during a joint reset.
 
-The block's port budgets count from the mean clock arrival at its port registers, which the block's
-own tree places at that arrival. The chip supplies ``clk`` with the budgets below.
+``clk`` must run while either reset is held, because every flop resets synchronously. ``scan_en``
+must be held low in functional use. In shift it opens every clock gate, so ``axi_clk`` then follows
+``clk``. Inside the block ``clk`` reaches a core flop within 595 ps. The clock tree, the divider and
+the modes are described in the specification, sections Clocking, Modes and Clock tree.
 
-.. list-table::
+The block's port budgets count from the mean clock arrival at its port registers, which the block's
+own tree places at that arrival. The chip must meet them at the block's pins.
+
+.. list-table:: Port budgets at the block's pins
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 30 30 15 25
 
    * - ports
-     - budget
+     - max delay
+     - min delay
      - reference
    * - ``hdr_valid``, ``hdr_data``
-     - 450 ps input delay
+     - 450 ps input
+     - 0
      - ``clk``
    * - ``hdr_credit``, ``hdr_online``
-     - 450 ps output delay
+     - 450 ps output
+     - 0
      - ``clk``
    * - ``cmd_valid``, ``cmd_data``
-     - 555 ps input delay
+     - 555 ps input
+     - 0
      - ``clk``
    * - ``cmd_ready``
-     - 555 ps output delay
+     - 555 ps output
+     - 0
      - ``clk``
    * - ``res_valid``, ``res_data``
-     - 500 ps output delay
+     - 500 ps output
+     - 0
      - ``clk``
    * - ``axi_*``
-     - 1.2 ns input and output delay
+     - 1.2 ns input and output
+     - 0
      - ``axi_clk``
-   * - ``scan_*``
-     - 40% of the 10 ns shift period
+   * - ``scan_en``, ``scan_in``, ``scan_out`` in ``func``
+     - 445 ps (40% of the period)
+     - 0
      - ``clk``
+   * - every port in ``shift`` (``clk`` at 10 ns)
+     - 4.0 ns (40% of the period)
+     - 0
+     - ``clk``, ``axi_clk`` for ``axi_*``
+
+``rst_n`` and ``axi_rst_n`` have no budget at the pins. Inside the block their wire to the first
+synchronizer stage is bounded to one ``clk`` period and is not checked for hold.
 
 Resets
 ======
@@ -56,6 +76,10 @@ eight ``clk`` cycles. They can be applied alone or together. A core reset alone 
 and command streams and clears the peer table, the posted receives and the free lists, and leaves
 the context table alone. An AXI reset alone disables every context and flushes every posted receive,
 and leaves the peer table and free lists alone.
+
+Applied together, the two resets need eight cycles of overlap, and a shorter pulse must not be
+applied. The reset latencies and the state each reset clears are given in the interface document,
+section Resets, and the synchronizers and reset copies in the specification, section Resets.
 
 Header link
 ===========
@@ -112,42 +136,141 @@ The block routes up to M7. M8 and M9 carry its power mesh, which the chip feeds 
 pitch for each rail, with rows over the peer-macro strips along the north and south edges. Of the
 3% static IR-drop budget, 2.5% is the block's top level and 0.5% its slices.
 
+Power
+=====
+
+The power and IR-drop figures are estimates. The register files count at a fixed 1.2 mW for each
+128x64 and 1.0 mW for each smaller macro, because the kit's views carry placeholder power, and their
+timing comes from typical-only views with a 10% derate (specification, Size plan and Power).
+
+.. list-table:: Release 1.0 sign-off (workload run, TT)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - slice
+     - block
+   * - power (estimate)
+     - 14.49 mW
+     - 123.76 mW
+   * - of which register files (fixed estimate)
+     - 11.60 mW
+     - 92.8 mW
+   * - static IR drop, VDD and VSS (estimate)
+     - 0.32% and 0.36%
+     - 0.38% and 0.34% at the top level
+
 Scan
 ====
 
 The block has 16 scan chains on ``scan_in`` and ``scan_out``, shifted with ``scan_en`` high and
-``clk`` at 10 ns. Each chain passes a spine segment and two chains of one slice, with a lockup latch
-where it enters the slice and another where it leaves. The chains hold 2,301 to 2,545 flops, so a
-full load takes 2,545 shift cycles. A chain inverts its data when it holds an odd number of
-inverting stages, because the scan flops have only an inverted output: chains 0, 4, 8, 11, 12 and 14
-pass their data true and the other ten invert it (``make scan-shift`` prints each chain's length and
-polarity). Every clock gate opens with ``scan_en``, so the
+``clk`` at 10 ns. Each chain passes a segment of spine flops and two chains of one slice, with a lockup
+latch where it enters the slice and another where it leaves. The spine's flops are cut west to east into
+16 segments of equal count, taken by the chains in column order, so a segment can reach into the next
+column. Every chain must lie within 1% of the mean length, counted in flops. The lockup latches add no
+shift cycle and are not counted. In the routed top of the chain-balance run (run record "Top: scan chain
+balance") every chain holds 2,405 flops, 192 or 193 of them on the spine, so a full load takes 2,405 shift
+cycles. A chain inverts its data when it holds an odd number of inverting stages, because the scan flops
+have only an inverted output. In that layout all 16 chains invert it (``make scan-shift`` prints each
+chain's length and polarity). Every clock gate opens with ``scan_en``, so the
 AXI domain shifts with the rest. In the RTL ``scan_out`` is tied to zero and the chains are stitched
 by the flow.
 
-Views
-=====
+Hand-off set
+============
 
-``make top-views`` writes the block's views into ``build/rce_top/`` beside the routed layout.
+``make handoff`` builds both levels from the checkout and lists the files of the set in
+``build/handoff/manifest.tsv``. The slice is built first, so that the top reads the routed slice's
+views rather than the stand-ins its stages use while those are missing. The files stay where the flow
+writes them, in ``build/rce_slice/`` and ``build/rce_top/``, and the constraints are read from
+``constraints/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 40 60
 
-   * - file
+   * - file (``<level>`` is ``rce_slice`` or ``rce_top``)
      - contents
+   * - ``final.odb``, ``final.def``
+     - routed database and its DEF
    * - ``final.gds``
-     - layout with the cells, register files (empty cells, as the kit ships them) and slices merged
-   * - ``rce_top.lef``
-     - abstract with pins and obstructions up to M7, supply pins on M9
-   * - ``rce_top_slow.lib``, ``rce_top_typical.lib``, ``rce_top_fast.lib``
-     - timing view for each corner, each written in a session of its own from the functional
-       constraints without port drivers
-   * - ``final.v``, ``final.spef``
-     - netlist with the slices as instances, and the top's extracted parasitics
-   * - ``rce_top.sdc``
-     - functional constraints as the views were written
-   * - ``build/rce_slice/final.v``, ``rce_slice_slow.spef`` and the other corners
-     - the slice's netlist and parasitics, for flat timing with one copy for each slice instance
+     - layout merged with the cells' layouts. The register files are empty cells, because the kit
+       ships them as abstracts only. The top's GDS holds the slice's layout too.
+   * - ``<level>.lef``
+     - abstract with pins and obstructions. The top's reaches M7, with supply pins on M9.
+   * - ``<level>_slow.lib``, ``<level>_typical.lib``, ``<level>_fast.lib``
+     - timing view at SS, TT and FF, each written in a session of its own from the views constraints
+   * - ``final.v``
+     - netlist without taps and fillers. The top's holds the slices as instances.
+   * - ``<level>_slow.spef``, ``<level>_typical.spef``, ``<level>_fast.spef``
+     - extracted parasitics for each corner. The kit has one set of extraction rules, so the three
+       files hold the same values.
+   * - ``constraints/<level>.func.sdc``, ``constraints/<level>.shift.sdc``
+     - function and shift modes, as sign-off reads them
+   * - ``constraints/<level>.views.sdc``
+     - function mode without port drivers, from which the timing views are written
+   * - ``rce_slice.sdc``, ``rce_top.sdc``
+     - constraints as the timer wrote them, for the slice the function mode of its final stage and
+       for the top the views constraints
+   * - ``build/rce_top/slice_budget_slow.lib``, ``slice_budget_fast.lib``
+     - the slice's budget views, which the top was built against
+
+The register files' views are not part of the set. They are the kit's LEF and typical-only Liberty
+views of ``fakeregfile_128x64``, ``fakeregfile_32x46`` and ``fakeregfile_64x64``. Sign-off reads
+copies of the Liberty views without their placeholder power, which ``make macro-views`` writes to
+``build/macro_views/``.
+
+The files under ``constraints/`` call the sign-off command's SDC procedure (``at_mean_arrival``), and the
+views constraints source the function ones by their path in the repository. The written ``.sdc`` files
+need neither.
+
+The manifest has a line for each file with its level, kind, corner, mode, path, size in bytes and
+SHA-256, and the commit of the checkout it was made in, marked dirty when the checkout held changes
+that were not committed. The target fails and writes no manifest when a file is missing or empty
+(``make handoff-selftest`` shows the refusal).
+
+Both GDS files are written with zero time stamps, so a rebuild from the same commit gives the same
+bytes. ``make gds-repeat`` writes each level's GDS a second time and compares the two with ``cmp``,
+and ``make gds-repeat-selftest`` shows it failing on files written with time stamps.
+
+Slice views by top stage
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - top stage
+     - slice views read
+   * - synthesis
+     - ``slice_budget_slow.lib``
+   * - layout, floorplan to final
+     - ``rce_slice.lef``, ``slice_budget_slow.lib`` at SS and ``slice_budget_fast.lib`` at FF
+   * - GDS
+     - ``rce_slice.lef`` and the slice's ``final.gds``
+   * - timing views
+     - ``rce_slice.lef`` and the slice's view of the same corner
+   * - sign-off
+     - ``rce_slice.lef``, the slice's ``final.gds`` and its views at all three corners
+   * - flat timing
+     - the slice's ``final.v`` and ``rce_slice_<corner>.spef`` for each instance, with the top's
+       ``final.v`` and ``final.spef``
+
+The budget views hold the top to the slice's port budgets, so that the top's repairs do not spend the
+slack that the slice's paths leave behind its pins. Sign-off and flat timing judge the top against
+the real views.
 
 The register-file views are typical only, so timing figures that rest on them are estimates.
+
+Open items
+==========
+
+* The top's hold slack is thin: +1.7 ps alone and +2.6 ps in flat timing at FF.
+* The register files are abstracts with typical-only timing and placeholder power. Their GDS
+  cells are empty, so the chip's GDS must supply their layouts, and every figure that rests on them
+  is an estimate.
+* Sign-off judged DRC on 240 of the top's 1,200 windows, as it draws them, and left out markers of
+  14 rules that stock blocks also break. Current density was not checked, since the kit gives no
+  limits.
+* Synthesis left the egress's status counters and the AXI registers behind the divider's gate alone
+  without load-enable gates (specification, Clock gating).

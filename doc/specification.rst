@@ -9,7 +9,9 @@ tracks 8,192 connections and 64 contexts, takes one header per cycle (900 Mpps a
 built in ASAP7 as eight hardened slices (``rce_slice``) on a spine (``rce_top``).
 
 Port behaviour, registers and ordering rules are given in the interface document. The RTL is frozen
-at commit 73ac53a. A later RTL change needs a reason from a report, a review or a failing test.
+at commit 73ac53a. A later RTL change needs a reason from a report, a review or a failing test. One
+such change was made: the match array's age matrix loads as a whole, so that it is clock gated
+(commit 04ed4de, after a review of the signed-off design found it ungated).
 
 Data flow
 =========
@@ -532,10 +534,12 @@ Slice (R0 instance). The routed slice is held to 52% utilization, counting cells
 over the core. About 3,200 um² of synthesized cells grow by about 15% through scan, the clock tree
 and repair to about 3,680 um². With 2,583 um² of macros the slice holds about 6,260 um², which at 52%
 needs a core of about 12,050 um². The slice came out smaller than that estimate (see Size plan), and
-its core is 110.592 x 99.360 um inside a die of 114.912 x 103.680 um. The first routed slice filled
+its core is 110.592 x 99.360 um inside a die of 114.048 x 103.680 um. The first routed slice filled
 53.1% of a core 106.704 um wide. The width was raised by seven 0.432 um steps of the top's grid, and
 by two more when the port budgets from flat timing added hold buffers at the inputs, for 51.7%
-routed. The eight peer macros stand in one row along the edge away from the spine as four facing
+routed (51.8% once the age matrix was gated). The outline goal of 11,830 um² that the limits gained at
+RTL freeze was met by narrowing the east and west margins from 2.16 to 1.728 um, which keeps the
+core. The eight peer macros stand in one row along the edge away from the spine as four facing
 pairs, each pair sharing a pin channel. The descriptor and free-list macros stand at the east edge
 near the result ports with their pins facing west. The header and command registers sit at the
 north-west, the filter above the peer row, the match array in the middle and the result stage at the
@@ -548,7 +552,8 @@ fit the 114 um edge on M4 and M5.
 
 Top. From south to north the die holds the south slice row, the spine and the north slice row. The
 spine is about 24 um tall for the header, command and result chains (about 130, 100 and 113 bits).
-The die is 502.42 x 238.95 um: four slices of 114.912 um, three channels of 11.664 um and the edge
+The die is 498.96 x 238.95 um (119,226.5 um², against the goal of 120,100 um²): four slices of
+114.048 um, three channels of 11.664 um and the edge
 margins across, two slices of 103.68 um, the 24.03 um spine and the margins up. The west end of the spine holds the
 ingress and the context table, the east end the egress and counters, and the stations sit at the
 column centres.
@@ -1165,7 +1170,7 @@ its hold budget allows at the fast corner. Sign-off and flat timing read the rea
 ``make slice-budgets`` measures every slice pin in flat timing against the slice constraints and
 fails on a pin beyond its budget.
 
-.. list-table:: Slice pins on the signed-off layouts (slice of 05:12, top of 05:50, 2,472 pins, ps)
+.. list-table:: Slice pins on the release 1.0 layouts (2,472 pins, ps, run record "Release 1.0")
    :header-rows: 1
    :widths: 18 34 16 16 16
 
@@ -1175,25 +1180,25 @@ fails on a pin beyond its budget.
      - budget
      - headroom
    * - input, max
-     - slice 7 ``hdr_data[11]``, SS
-     - 368.1
+     - slice 0 ``cmd_data[5]``, SS
+     - 412.0
      - 465
-     - 96.9
+     - 53.0
    * - input, min
-     - slice 2 ``cmd_data[26]``, FF
-     - 11.6
+     - slice 0 ``hdr_data[38]``, FF
+     - 19.1
      - 0
-     - 11.6
+     - 19.1
    * - output, max
-     - slice 5 ``res_valid``, SS
-     - 519.1
+     - slice 4 ``res_valid``, SS
+     - 545.5
      - 710
-     - 190.9
+     - 164.5
    * - output, min
-     - slice 2 ``res_data[63]``, SS
-     - −26.5
+     - slice 1 ``cmd_credit[1]``, SS
+     - −30.7
      - −35
-     - 8.5
+     - 4.3
 
 .. list-table:: Slice SDC port budgets (``func``, relative to the mean clock arrival at the slice port registers)
    :header-rows: 1
@@ -1251,16 +1256,16 @@ Derived sizes and margins
      - 8
      - credit loop of up to 8 cycles
    * - slice routed area
-     - planned about 6,260 um² on 12,200 um² (51%); routed 5,678 um² on 10,988 um² (51.7%)
+     - planned about 6,260 um² on 12,200 um² (51%); routed 5,697 um² on 10,988 um² (51.8%)
      - 52% utilization
    * - die
-     - planned about 500 x 246 um; built 502.42 x 238.95 um
+     - planned about 500 x 246 um; built 498.96 x 238.95 um
      - four slices wide
    * - clock insertion to a core flop
-     - 540 ps, 55 ps margin
+     - planned 540 ps; built 543.4 ps, 51.6 ps margin
      - 595 ps
    * - clock insertion through the divider
-     - about 640 ps, 74 ps margin
+     - planned about 640 ps; built 533.8 ps, 180.2 ps margin
      - 714 ps
    * - macro clock advance at FF
      - 30 ps at least
