@@ -1,5 +1,6 @@
 # equivalence proofs of surviving mutants: a job file in formal/ for each, and a patch where the mutant is in a module
-MUTANT_PROOF_DIR := $(BUILD)/mutant_proofs
+# patch refuses to write through a symbolic link, and build/ is often one, so the proofs use its real path
+MUTANT_PROOF_DIR := $(abspath $(shell readlink -f $(BUILD) 2>/dev/null || echo $(BUILD)))/mutant_proofs
 MUTANT_PROOFS := $(sort $(basename $(notdir $(wildcard formal/*.sby))))
 MUTANT_PROOF_TIMEOUT ?= 900
 
