@@ -31,3 +31,4 @@ slice_budgets_core_110592,rce_slice,final + whole sign-off PASS (budgets 465/0 i
 top_budget_views,rce_top,final (slice budget views; flat SS +91.7 FF hold +2.4; 2472 slice pins within budget; clk skew 54.5 ps),0.0841,0.0,0.0024,grt 0 edges short (17 tracks over adjusted capacity),0,2894.7,runs/rce_top_signoff.rst
 slice_age_gating_outline,rce_slice,final + whole sign-off (age matrix gated 96.0%; die 114.048 x 103.68 um; record renewed),0.0746,0.0,0.0120,,0,3055.0,runs/rce_slice_age_gating.rst
 top_clk_axi_roots_chains,rce_top,final (clk_axi roots split: clk_axi skew 36.0 ps SS; 16 chains of 2405; flat SS +68.3 FF hold +2.6),0.0893,0.0,0.0026,,0,,runs/rce_top_clk_axi_skew.rst
+release_1_0,both,make release on a clean clone of 6b2abec: SIGNOFF PASS at both levels under --release; own checks pass (mutant proofs after a26ba6e),0.0746 slice / 0.1120 top,0.0,0.0120 slice / 0.0017 top,,0,3055.0 slice / 2820.6 top,runs/release_1_0.rst

@@ -9,38 +9,44 @@ register-file macros.
 
 ![routed top](doc/images/rce_top_routed.png)
 
-**Status: signed off.** `make signoff` on a clean clone of commit b49178f rebuilt both levels, gave
-SIGNOFF PASS at both and passed every check of the project's own (`runs/rce_top_signoff.rst`). The RTL is frozen at commit 73ac53a (see the
-specification).
+**Status: release 1.0, signed off.** `make release` on a clean clone of commit 6b2abec rebuilt both
+levels to GDS, gave SIGNOFF PASS at both under the release bars with nothing open, and passed every
+check of the project's own but the mutant proofs, which could not write through the build link; with
+that fixed (commit a26ba6e) they passed in the same clone (run record "Release 1.0", `runs/release_1_0.rst`). The release notes are in
+`doc/release_notes.rst`. The RTL was frozen at commit 73ac53a, with one change since, the clock gating
+of the match array's age matrix (specification, Clock gating).
 
 ## Targets and results
 
-Figures come from the runs named in the last column. `runs/runs.csv` has every run, and
-`runs/signoff.csv` the figures that sign-off recorded.
+Figures come from the release run unless the last column names another. `runs/runs.csv` has every
+run, and `runs/signoff.csv` the figures that sign-off recorded.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | slice setup +135.4 ps SS; top alone +93.2 ps SS | whole sign-off runs (`runs/rce_top_signoff.rst`) |
-| hold (FF, 8 ps uncertainty) | met | slice +11.4 ps; top alone +1.8 ps | same runs |
-| flat timing, both levels, extracted | met at SS and FF, both modes | func setup +91.7 ps SS, hold +2.4 ps FF; shift setup +974.9 ps, hold +2.4 ps | `make flat-timing` on the final layouts |
-| slice port budgets | set by the team, rebudgeted once from flat timing | inputs 465 ps max, 0 min; outputs 710 ps max, -35 ps min; all 2,472 slice pins within them in flat timing | `make slice-budgets`; specification, Timing budgets |
+| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | slice setup +74.6 ps SS; top alone +112.0 ps SS | sign-off of each level |
+| hold (FF, 8 ps uncertainty) | met | slice +12.0 ps; top alone +1.7 ps | sign-off of each level |
+| flat timing, both levels, extracted | met at SS and FF, both modes | func setup +68.3 ps SS, hold +2.6 ps FF; shift setup +976.2 ps, hold +2.6 ps | `make flat-timing` |
+| slice port budgets | set by the team, rebudgeted once from flat timing | inputs 465 ps max, 0 min; outputs 710 ps max, -35 ps min; every slice pin within them in flat timing | `make slice-budgets`; specification, Timing budgets |
 | throughput | 900 Mpps | 900.1 Mpps | bench run `test=workload` |
 | latency | 14 cycles at most, equal for every slice | 13 cycles, equal | bench run `test=workload` |
-| slice utilization | 52% | 51.67% (routed) | `make level-shares` |
+| outline | slice at most 11,830 um², top at most 120,100 um² | slice 114.048 x 103.68 um (11,824.5 um²); top 498.96 x 238.95 um (119,226.5 um²) | sign-off goals |
+| slice utilization | 52% | 51.84% (routed) | `make level-shares` |
 | channels between slices | 12 um at most | 11.664 um | `make check-floorplan` |
-| tap arrival spread | 20 ps or less | 1.9 ps SS, 2.9 ps FF | `make clock-check` |
-| insertion delay | 595 ps to a core flop, 714 ps through the divider | 544.7 ps (`clk`), 574.6 ps (`clk_axi`) at SS | `make clock-check` |
-| flat skew | 100 ps or less | 54.5 ps over all 38,028 `clk` flops at SS; 103.5 ps over the 452 `clk_axi` flops (see open items) | `make clock-check` |
+| tap arrival spread | 20 ps or less | 4.9 ps SS, 5.0 ps TT, 4.9 ps FF | `make clock-check` |
+| insertion delay | 595 ps to a core flop, 714 ps through the divider | 543.4 ps (`clk`), 533.8 ps (`clk_axi`) at SS | `make clock-check` |
+| flat skew | 100 ps or less | 61.8 ps over the 38,028 `clk` flops and 36.0 ps over the 452 `clk_axi` flops at SS | `make clock-check` |
 | SLVT share | 25% at most per level | 0% at both levels | `make level-shares` |
-| hold buffers | under 8% of cell area | slice 4.36%, top 4.47% | `make level-shares` |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.32% VDD, 0.36% VSS; top 0.42% VDD, 0.37% VSS | sign-off runs |
-| cells | about 24,000 per slice, 204,000 in all | 17,973 per slice and 20,926 at the top, 164,710 in all | `make level-shares` |
-| scan | every flop on a chain | 4 slice chains of 1,106 to 1,107 flops; 16 top chains, each with two lockup latches | `make scan-shift` |
+| hold buffers | under 8% of cell area | slice 4.60%, top 4.73% | `make level-shares` |
+| clock gating | used throughout | 96.0% of slice flops, 74.8% of spine flops gated; every ungated group listed in the specification | `make level-shares` |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.32% VDD, 0.36% VSS; top 0.38% VDD, 0.34% VSS | sign-off of each level |
+| cells | about 24,000 per slice, 204,000 in all | 17,908 per slice and 20,459 at the top, 163,723 in all | `make level-shares` |
+| scan | every flop on a chain | 4 slice chains of 1,106 to 1,107 flops; 16 top chains of 2,405 flops each, with two lockup latches, 2,405 shift cycles | `make scan-shift`, `make check-floorplan` |
+| mutants | 85% of the draw, 70% of the control draw | slice 30 of 30 and 19 of 20; top 27 of 30 and 17 of 20; every survivor settled by a proof | sign-off; `make mutant-proofs` |
 
 The slice is smaller than the estimate at every match depth that the specification allows, so the
-depth is 36, the nearest (`runs/rce_slice_match_depth.rst`). Figures that rest on the register files'
+depth is 36, the nearest (run record "Slice: size against the match array depth"). Figures that rest on the register files'
 typical-only views are estimates, and so are power and IR drop, which count each register file at the
-specification's fixed power.
+specification's fixed power: the workload run gives 14.49 mW a slice and 123.8 mW for the block.
 
 ## Layout
 
@@ -58,6 +64,7 @@ resets, scan and AXI4-Lite ports are on the south edge.
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/macros/` holds the register-file models |
 | `tb/` | self-checking top-level testbench |
 | `model/` | Python reference model, directed-case generator, Murphi models |
+| `formal/` | miter proofs of the surviving mutants, with the patches that make each mutant (`make mutant-proofs`) |
 | `tests/cases/` | directed cases and their expected results (generated by `model/gen_expect.py`) |
 | `constraints/` | SDC by level and mode (`func`, `shift`), and the constraints for the timing views |
 | `flow/` | layout stages (floorplan, grid, scan, placement, clock tree, routing, ECO, views) |
@@ -82,24 +89,29 @@ Other targets:
 | `make bench` | the testbench's twelve runs in the two-state simulator (the four-state target is in `tools/README.rst`) |
 | `make model` | the Murphi models (needs Debian's `rumur`; not part of CI) |
 | `make slice-views` | the slice through routing, GDS and its hand-off views |
-| `make top-gds top-views` | the top through routing, GDS and its hand-off views (integration notes, Views) |
+| `make top-gds top-views` | the top through routing, GDS and its hand-off views |
+| `make handoff` | both levels' hand-off set with its manifest (integration notes, Hand-off set) |
 | `make signoff` | both levels rebuilt to GDS, the sign-off command on each, then the project's own checks |
+| `make release` | the same under the sign-off command's release bars, with which nothing may be open |
 
 `make signoff` runs these checks of the project's own on the final layouts, each with a self-test
 that must see it fail on a bad input:
 
 | target | checks |
 |---|---|
-| `flat-timing` | setup and hold of both levels together with extracted parasitics, both modes, slow and fast corners |
-| `clock-check` | tap spread, insertion delay and flat skew of the clock trees at every corner |
+| `flat-timing` | setup and hold of both levels together with extracted parasitics, both modes, slow and fast corners, and a boundary summary of each slice |
+| `clock-check` | tap spread, insertion delay and flat skew of every clock at every corner |
 | `slice-budgets` | every slice pin in flat timing against the slice's port budgets |
-| `check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, lockups and routing layers |
+| `check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains and their balance, lockups and routing layers |
 | `level-shares` | SLVT share, hold-buffer area, slice utilization and the share of gated flops, per level |
 | `scan-shift` | a shift simulation through every chain of both levels |
 | `xcheck` | a four-state simulation from an unknown state in which no control output stays unknown after reset |
+| `handoff` | every file of the hand-off set present and listed in the manifest |
+| `gds-repeat`, `gds-merge-selftest` | both GDS written twice and compared byte for byte; the top's merge refuses a changed slice cell |
+| `mutant-proofs` | the surviving mutants proven equivalent under the interface's legal-use rules (SymbiYosys) |
 
 The machine needs the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS counts),
-OpenROAD, OpenSTA, Verilator, KLayout with its Python module, and ASAP7 in the OpenROAD flow's platform
+OpenROAD, OpenSTA, Verilator, KLayout with its Python module, SymbiYosys with Yosys and Yices, and ASAP7 in the OpenROAD flow's platform
 folder (`$FLOW_HOME/platforms/asap7`). The synthesis, layout, simulation and equivalence tools and
 their versions are listed in `tools/README.rst`.
 
@@ -107,16 +119,16 @@ their versions are listed in `tools/README.rst`.
 
 `signoff/pending` is empty. Noted, and not closed by a bar:
 
-- The 452 `clk_axi` flops spread over 103.5 ps at SS. The project's clock check holds the 100 ps
-  limit to the core clock's flops (54.5 ps), since the specification sets the divided clock apart in
-  its insertion limit. Splitting the `clk_axi` tree into two balanced roots brought it to 46.2 ps but
-  pushed the core clock's insertion to 610.6 ps, so it was not kept (`runs/rce_top_lockups_gates.rst`).
-- The top's hold slack is +1.8 ps alone and +2.4 ps flat at FF, on scan and AXI paths.
-- Six mutants of the top (three in each draw) and one of the slice survive; they leave the ports and registers unchanged
-  in legal use, by the reasons in `runs/rce_top_mutants.rst` and `runs/rce_slice_mutants.rst`. No
-  formal proof of that was run, and the sign-off's own equivalence proof was killed for memory.
+- The top's hold slack is thin: +1.7 ps alone and +2.6 ps flat at FF.
+- Synthesis left the egress's status counters (396 flops) and the AXI registers behind the divider's
+  gate alone (184) without load-enable gates, although the RTL gives them enables; the cause was not
+  found (specification, Clock gating).
+- Two steps of the mutant proofs rest on the RTL as read rather than on a proof: the pipeline model of
+  mutant 21 and the egress's use of the counter select for mutant 11 (run record "Top mutants, first
+  run on the passing testbench", Third follow-up).
 - The slice has about 18,000 cells against the estimate of 24,000 at the largest allowed match depth.
 - Power and IR drop rest on the specification's fixed register-file power, since the kit's views
-  carry only placeholder energies (`runs/rce_slice_resize.rst`).
-- The GDS merge writes a time stamp, so a rebuilt GDS differs from the signed-off one in its header
-  bytes alone; the DEF and netlists of a clean rebuild match the signed-off ones exactly.
+  carry only placeholder energies, and the register files have no layout in the kit, so their GDS
+  cells are empty.
+- Sign-off's DRC runs on a drawn share of the windows (240 of the top's 1,200) and leaves out the
+  rules that the kit's stock blocks also break.
