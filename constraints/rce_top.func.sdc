@@ -3,13 +3,22 @@ create_clock -name clk -period 1111 [get_ports clk]
 
 # axi clock
 set axi_gate_out [get_pins u_clock_div.u_gate.u_cell/GCLK]
-# The divider's clock gate opens for one clk pulse in two, so its output has twice the period of clk and the
-# high phase of clk. -edges gives that waveform where -divide_by 2 would claim a 50% duty cycle.
-create_generated_clock -name clk_axi -source [get_ports clk] -edges {1 2 5} $axi_gate_out
+if {[info exists clk_axi_as_gated_clk] && $clk_axi_as_gated_clk} {
+  # Synthesis alone sets clk_axi_as_gated_clk. Synthesis gives no load-enable clock gate to a register whose
+  # enable reads a register of another clock, which left the status counters, the AXI registers and the
+  # context table without gates. Here the divider's output stays clk behind a gate, so paths inside clk_axi
+  # are timed at the clk period, which is stricter than their own; the AXI ports follow below.
+  set axi_synthesis 1
+} else {
+  set axi_synthesis 0
+  # The divider's clock gate opens for one clk pulse in two, so its output has twice the period of clk and
+  # the high phase of clk. -edges gives that waveform where -divide_by 2 would claim a 50% duty cycle.
+  create_generated_clock -name clk_axi -source [get_ports clk] -edges {1 2 5} $axi_gate_out
 
-# forwarded axi clock
-# The AXI master runs on the axi_clk pin, so the AXI budgets below count from this generated clock.
-create_generated_clock -name axi_clk -source $axi_gate_out -master_clock clk_axi -divide_by 1 [get_ports axi_clk]
+  # forwarded axi clock
+  # The AXI master runs on the axi_clk pin, so the AXI budgets below count from this generated clock.
+  create_generated_clock -name axi_clk -source $axi_gate_out -master_clock clk_axi -divide_by 1 [get_ports axi_clk]
+}
 
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -54,10 +63,17 @@ set axi_inputs [get_ports {axi_awvalid axi_awaddr[*] axi_awprot[*] axi_wvalid ax
     axi_bready axi_arvalid axi_araddr[*] axi_arprot[*] axi_rready}]
 set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid
     axi_rdata[*] axi_rresp[*]}]
-set_input_delay -clock axi_clk -max 1200 $axi_inputs
-set_input_delay -clock axi_clk -min 0 $axi_inputs
-set_output_delay -clock axi_clk -max 1200 $axi_outputs
-set_output_delay -clock axi_clk -min 0 $axi_outputs
+if {$axi_synthesis} {
+  # An AXI budget of 1200 ps against axi_clk leaves 2222 - 1200 = 1022 ps inside the block. Against clk,
+  # which synthesis uses for the AXI registers, the same 1022 ps is a delay of 1111 - 1022 = 89 ps.
+  set_input_delay -clock clk -max 89 $axi_inputs
+  set_output_delay -clock clk -max 89 $axi_outputs
+} else {
+  set_input_delay -clock axi_clk -max 1200 $axi_inputs
+  set_input_delay -clock axi_clk -min 0 $axi_inputs
+  set_output_delay -clock axi_clk -max 1200 $axi_outputs
+  set_output_delay -clock axi_clk -min 0 $axi_outputs
+}
 
 # scan, south
 set_input_delay {*}$core -max 445 [get_ports {scan_en scan_in[*]}]
