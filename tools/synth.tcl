@@ -25,7 +25,9 @@ set_register_policy keep
 set_keep_registers
 
 # clock gates on load enables, with the test enable tied low until scan is stitched
-set_clock_gating -cells $clock_gate_cell
+# Left to itself, synthesis splits every enable into gates of six registers, and the free-running tree
+# then drives 719 gates. Up to 64 registers share a gate, which the tree builder gives a two-level tree.
+set_clock_gating -cells $clock_gate_cell -max_bits 64
 
 # one flat optimization, with the cells grouped into their modules for the counts
 set_keep_hierarchy -all -across

@@ -24,10 +24,14 @@ set_tie_cells -high $tie_high -low $tie_low -per_port
 set_design_rules -same_polarity -keep_tap_names
 set_register_policy keep
 set_keep_registers
-set_clock_gating -cells $clock_gate_cell
+# up to 16 registers behind one gate
+set_clock_gating -cells $clock_gate_cell -max_bits 16
 
 # sources and constraints
 read_rtl -top rce_top -blackbox rce_slice -ignore_assertions $sources
+# The divider's output is read as clk behind a gate (see the constraints): synthesis gates no register whose
+# enable reads a register of another clock, and the counters and AXI registers read clk_axi and clk.
+set clk_axi_as_gated_clk 1
 read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $out_dir/synth_stages
