@@ -12,8 +12,8 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 repair_design
-# A margin just under zero stops the padding of ends that already meet hold narrowly.
-repair_timing -setup -hold -hold_margin -0.1
+# A 3 ps margin keeps the top above its release 1.0 hold slack (1.7 ps), which no later release may lower.
+repair_timing -setup -hold -hold_margin 3
 detailed_placement
 check_placement
 

@@ -11,8 +11,8 @@ set extraction "-ext_model_file $platform_dir/rcx_patterns.rules"
 extract_routed {*}$extraction
 report_worst_slack -max > $out/eco_slack.txt
 report_worst_slack -min >> $out/eco_slack.txt
-# A margin just under zero stops the padding of ends that already meet hold narrowly.
-repair_routed_hold -0.1 $extraction
+# A 3 ps margin keeps the top above its release 1.0 hold slack (1.7 ps), which no later release may lower.
+repair_routed_hold 3 $extraction
 wiring_faults
 report_worst_slack -max >> $out/eco_slack.txt
 report_worst_slack -min >> $out/eco_slack.txt
