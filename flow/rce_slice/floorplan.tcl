@@ -18,9 +18,11 @@ set_dont_use $dont_use_cells
 # filled 53.1% of a 106.704 um wide core. The width gained seven 0.432 um steps
 # of the top's grid for 51.7%, and two more when the port budgets from flat
 # timing added about 400 hold buffers at the inputs (52.1% at 109.728 um). The
-# estimate is printed again at every run.
+# estimate is printed again at every run. Release 1.1's clock gates of up to 64
+# registers took about 1,500 cells out (49.2% routed), so the core lost two
+# 2.16 um steps of height.
 set core_width 110.592
-set core_height 99.360
+set core_height 95.040
 
 # The east and west margins are one 0.432 um step narrower than the north and
 # south ones, which keeps the die inside the outline goal of 11,830 um2.
