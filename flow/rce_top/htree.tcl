@@ -179,6 +179,13 @@ foreach inst [$block getInsts] {
         lappend group $load
     }
     if {[llength $group]} { lappend groups $group }
+
+    # The placer leaves a gate near the logic of its enable, which put the counter select's gate 160 um
+    # from its registers behind a tree of three buffers, so every gate moves to the middle of its registers.
+    set xs [lmap load [lindex $groups 0] { lindex [pin_xy [lindex $load 0]] 0 }]
+    set ys [lmap load [lindex $groups 0] { lindex [pin_xy [lindex $load 0]] 1 }]
+    $inst setLocation [ord::microns_to_dbu [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
+        [ord::microns_to_dbu [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
     if {[llength $groups] < 2} continue
 
     set clock [[$inst findITerm CLK] getNet]
