@@ -1,18 +1,18 @@
 name,figure,value
 rce_slice,bench_latency_cycles,13
 rce_slice,bench_mpps,900.1
-rce_slice,cell_area_um2,3055.03
-rce_slice,core_area_um2,10988.4
-rce_slice,die_area_um2,11824.5
+rce_slice,cell_area_um2,2787.04
+rce_slice,core_area_um2,10510.7
+rce_slice,die_area_um2,11331.8
 rce_slice,excepted_endpoints,0
 rce_slice,exceptions,2
-rce_slice,hold_slack_ns,0.012038
+rce_slice,hold_slack_ns,0.011606
 rce_slice,period_ns,1.111
-rce_slice,power_mw,14.4947
-rce_slice,setup_slack_ns,0.074626
-rce_slice,synth_cells,14046
-rce_slice,timed_endpoints,21742
-rce_slice,wire_length_um,130295
+rce_slice,power_mw,13.1972
+rce_slice,setup_slack_ns,0.147529
+rce_slice,synth_cells,13144
+rce_slice,timed_endpoints,20690
+rce_slice,wire_length_um,123023
 rce_top,bench_latency_cycles,13
 rce_top,bench_mpps,900.1
 rce_top,cell_area_um2,2820.56
