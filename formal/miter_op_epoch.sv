@@ -59,7 +59,8 @@ module miter_op_epoch #(
   logic mutated_epoch;
 
   // Pipeline model: one op at a time leaves the port, its result returns later with the epoch it left
-  // with, and a core reset clears the op in flight. The self-test returns the original's epoch to both.
+  // with, and a core reset clears the op in flight. A result may still arrive in the first cycle of a
+  // core reset, when the port ignores it. The self-test returns the original's epoch to both.
   logic in_flight;
   logic original_sent_epoch;
   logic mutated_sent_epoch;
@@ -77,7 +78,7 @@ module miter_op_epoch #(
   end
 
   always_comb begin
-    if (result_valid) assume (in_flight && core_rst_n);
+    if (result_valid && core_rst_n) assume (in_flight);
     if (op_taken) assume (original_wait);
   end
 
