@@ -206,3 +206,39 @@ checks.
      - minor
      - Both levels' GDS are written with zero time stamps.
      - ``make gds-repeat``
+   * - Q6
+     - In release 1.0, 74.8% of the spine's flops were gated. The egress's status counters (396
+       flops), the held count (32) and the AXI and context-table registers behind the divider's gate
+       alone (184) had load enables but no gates, and the cause was not known.
+     - moderate
+     - Synthesis gives no gate to a register whose enable reads a register of another clock, and
+       every one of these groups reads ``clk_axi`` and ``clk``. Synthesis now reads the divider's
+       output as ``clk`` behind a gate; 91.4% of the spine's flops are gated. The remaining groups and
+       their causes are listed in the specification.
+     - ``make level-shares``; run record "Spine: registers with load enables and no clock gate"
+   * - Q7
+     - Power was given as one figure a level, and no change had aimed at the clock networks, which
+       were two thirds of the power that can move.
+     - moderate
+     - The README sets the power groups of both releases side by side. Gates share their enable up to
+       64 registers in the slice and 16 in the spine, and the spine's gates stand at their registers;
+       the free-running clock of a slice charges 1,054 fF a cycle instead of 2,676 fF.
+     - sign-off's power check in the release runs; ``make clock-tree-report``; run records "Slice:
+       larger clock gates and a lower core" and "Top: clock gates of the spine and their trees"
+   * - Q8
+     - The top's hold slack was +1.7 ps alone and +2.6 ps flat at FF, so a later change could take it
+       below zero unseen.
+     - minor
+     - Both hold repairs of the top keep a 3 ps margin. No release may lower the top's hold slack.
+     - sign-off of the top; ``make flat-timing``
+   * - Q9
+     - Two steps of the mutant proofs rested on the RTL as read: the egress's use of the counter
+       select (top mutant 11) and the model of the op pipeline (top mutant 21).
+     - minor
+     - Mutant 11's miter now holds the egress on both sides and compares the AXI read data. Four
+       proofs derive mutant 21's pipeline model from the slice and the spine; four smaller facts
+       (the match array's search tag while idle, the cut-out units answering alike, the op codes
+       of the register block and the egress counters) are still read from the RTL and are listed
+       in the run record.
+     - ``make mutant-proofs mutant-proofs-selftest``; run record "Top mutants, first run on the
+       passing testbench"
