@@ -15,16 +15,16 @@ rce_slice,timed_endpoints,20690
 rce_slice,wire_length_um,123023
 rce_top,bench_latency_cycles,13
 rce_top,bench_mpps,900.1
-rce_top,cell_area_um2,2820.56
-rce_top,core_area_um2,113655
-rce_top,die_area_um2,119226
+rce_top,cell_area_um2,2817.28
+rce_top,core_area_um2,109411
+rce_top,die_area_um2,114915
 rce_top,excepted_endpoints,8
 rce_top,exceptions,6
-rce_top,hold_slack_ns,0.001714
+rce_top,hold_slack_ns,0.011152
 rce_top,max_delays_ns,1.111
 rce_top,period_ns,1.111
-rce_top,power_mw,123.759
-rce_top,setup_slack_ns,0.111976
-rce_top,synth_cells,10904
-rce_top,timed_endpoints,16606
-rce_top,wire_length_um,272450
+rce_top,power_mw,112.066
+rce_top,setup_slack_ns,0.117151
+rce_top,synth_cells,9928
+rce_top,timed_endpoints,16340
+rce_top,wire_length_um,268781
