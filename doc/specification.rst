@@ -534,12 +534,13 @@ Slice (R0 instance). The routed slice is held to 52% utilization, counting cells
 over the core. About 3,200 um² of synthesized cells grow by about 15% through scan, the clock tree
 and repair to about 3,680 um². With 2,583 um² of macros the slice holds about 6,260 um², which at 52%
 needs a core of about 12,050 um². The slice came out smaller than that estimate (see Size plan), and
-its core is 110.592 x 99.360 um inside a die of 114.048 x 103.680 um. The first routed slice filled
+its core is 110.592 x 95.040 um inside a die of 114.048 x 99.360 um. The first routed slice filled
 53.1% of a core 106.704 um wide. The width was raised by seven 0.432 um steps of the top's grid, and
 by two more when the port budgets from flat timing added hold buffers at the inputs, for 51.7%
 routed (51.8% once the age matrix was gated). The outline goal of 11,830 um² that the limits gained at
 RTL freeze was met by narrowing the east and west margins from 2.16 to 1.728 um, which keeps the
-core. The eight peer macros stand in one row along the edge away from the spine as four facing
+core. Release 1.1's larger clock gates took about 1,500 cells out of the slice, and the core lost
+two 2.16 um steps of height for 51.6% routed. The eight peer macros stand in one row along the edge away from the spine as four facing
 pairs, each pair sharing a pin channel. The descriptor and free-list macros stand at the east edge
 near the result ports with their pins facing west. The header and command registers sit at the
 north-west, the filter above the peer row, the match array in the middle and the result stage at the
@@ -552,9 +553,9 @@ fit the 114 um edge on M4 and M5.
 
 Top. From south to north the die holds the south slice row, the spine and the north slice row. The
 spine is about 24 um tall for the header, command and result chains (about 130, 100 and 113 bits).
-The die is 498.96 x 238.95 um (119,226.5 um², against the goal of 120,100 um²): four slices of
-114.048 um, three channels of 11.664 um and the edge
-margins across, two slices of 103.68 um, the 24.03 um spine and the margins up. The west end of the spine holds the
+The die is 498.96 x 230.31 um (114,915.5 um², against the goal of 120,100 um²): four slices of
+114.048 um, three channels of 11.664 um and the edge margins across, two slices of 99.36 um, the
+24.03 um spine and the margins up. The west end of the spine holds the
 ingress and the context table, the east end the egress and counters, and the stations sit at the
 column centres.
 
@@ -593,23 +594,23 @@ placed top.
    * - part
      - budget
      - limit
-     - release 1.0, SS
+     - release 1.1, SS
    * - H-tree, south pin to slice clock pin
      - 280 ps
      -
-     - 274 to 283 ps (placement parasitics)
+     - 271 to 278 ps (placement parasitics)
    * - slice tree, clock pin to flop
      - 260 ps
      -
-     - 258.3 ps (slice alone)
+     - 243.4 ps at most, 231.2 ps mean (slice alone)
    * - total to a core flop
      - 540 ps
      - 595 ps
-     - 543.4 ps (a command ingress register)
+     - 507.4 ps (an egress counter register)
    * - through the divider gate to a ``clk_axi`` flop
      - about 640 ps
      - 714 ps
-     - 533.8 ps
+     - 509.2 ps
 
 Flat skew is 100 ps or less over the flops of each clock. The tap arrivals lie within 20 ps. The
 header, command and result port registers of the spine are clocked at the mean arrival of the tree,
@@ -679,13 +680,15 @@ an output buffer from placement, and no such buffer was added.
 Clock gate copies
 -----------------
 
-Synthesis gives one clock gate to each enable, and a few enable groups of the spine spread along it
-(a merge station's result bits span about 80 um). Such a gate would need a deep tree of its own,
-later than the other branches. For each gate but the divider's, the script sorts the flops behind
-it by x and cuts them into stretches of at most 20 um, measured from each stretch's first flop.
-Each stretch after the first gets a copy of the gate, with the same clock, enable and test enable,
-placed at the mean position of its flops. A copy clocked from ``clk`` joins the spine's sinks. The
-release layout has 7 copies.
+Synthesis gives a gate to at most 16 registers of one enable, and a few enable groups of the spine
+spread along it (a merge station's result bits span about 80 um). Such a gate would need a deep tree
+of its own, later than the other branches. For each gate but the divider's, the script sorts the
+flops behind it by x and cuts them into stretches of at most 20 um, measured from each stretch's
+first flop. Each stretch after the first gets a copy of the gate, with the same clock, enable and
+test enable, placed at the mean position of its flops. The gate itself moves to the mean position
+of the flops left to it, since the placer leaves a gate near the logic of its enable (one stood
+160 um from its registers). A copy clocked from ``clk`` joins the spine's sinks. The release layout
+has 34 copies.
 
 Local trees
 -----------
@@ -738,29 +741,31 @@ steps a root takes BUFx4 delay cells at its output one at a time, and stops befo
 would overshoot its target by more than half a step, at 12 cells at most. The tree buffers and the
 H-tree's nets are then kept from later repair (``set_dont_touch``).
 
-The figures below come from the clock tree stage of the release 1.0 layout (run record "Release
-1.0").
+The figures below come from the clock tree stage of the release 1.1 layout (run record "Release
+1.1").
 
-.. list-table:: Tree build of release 1.0 (clock tree stage, SS, placement parasitics)
+.. list-table:: Tree build of release 1.1 (clock tree stage, SS, placement parasitics)
    :header-rows: 1
    :widths: 60 40
 
    * - figure
      - value
    * - buffers placed by the script
-     - 27 BUFx16f (12 H-tree, 1 divider branch, 2 ``clk_axi`` roots, 12 local roots)
+     - 28 BUFx16f (12 H-tree, 1 divider branch, 2 ``clk_axi`` roots, 13 local roots)
    * - clock gate copies
-     - 7
+     - 34
    * - local trees and their buffers
-     - 416 trees, 568 buffers
+     - 286 trees, 392 buffers
    * - slice port latency from the slice's view
-     - 231.0 ps
+     - 221.8 ps
    * - ``clk_axi`` roots, mean flop arrival
-     - 444.3 ps (gates), 449.0 ps (registers, after 3 delay cells)
+     - 421.6 ps (gates), 409.5 ps (registers, after 2 delay cells)
    * - balance target
-     - 508.8 ps
+     - 495.9 ps
    * - delay cells
-     - 49 on 14 roots, 1 to 7 each
+     - 50 on 15 roots, 1 to 6 each
+
+Release 1.0 had 7 gate copies and 416 local trees with 568 buffers.
 
 Checks and figures
 ------------------
@@ -773,7 +778,7 @@ arrivals and each root's mean after its delay cells. It does not measure skew af
 spread, insertion delay and skew are checked by ``make clock-check`` on the extracted flat layout
 at each corner.
 
-.. list-table:: Clock check of release 1.0 (function mode, extracted, run record "Release 1.0")
+.. list-table:: Clock check of release 1.1 (function mode, extracted, run record "Release 1.1")
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -783,32 +788,33 @@ at each corner.
      - FF
      - limit
    * - tap arrival spread
-     - 4.9 ps
-     - 5.0 ps
-     - 4.9 ps
+     - 6.6 ps
+     - 6.3 ps
+     - 5.7 ps
      - 20 ps
    * - insertion, ``clk``
-     - 543.4 ps
-     - 391.7 ps
-     - 309.5 ps
+     - 507.4 ps
+     - 371.3 ps
+     - 301.9 ps
      - 595 ps
    * - insertion, ``clk_axi``
-     - 533.8 ps
-     - 374.0 ps
-     - 286.1 ps
+     - 509.2 ps
+     - 363.0 ps
+     - 281.0 ps
      - 714 ps
    * - skew over the 38,028 ``clk`` flops
-     - 61.8 ps
-     - 40.3 ps
-     - 33.1 ps
+     - 46.8 ps
+     - 30.8 ps
+     - 34.9 ps
      - 100 ps
    * - skew over the 452 ``clk_axi`` flops
-     - 36.0 ps
-     - 25.2 ps
-     - 20.1 ps
+     - 31.1 ps
+     - 24.5 ps
+     - 20.2 ps
      - 100 ps
 
-Skew is taken between the midpoints of early and late arrival, so the 5% derate of the whole tree
+Release 1.0 had 543.4 ps of ``clk`` insertion and 61.8 ps of ``clk`` skew at SS, and 533.8 ps and
+36.0 ps on ``clk_axi``. Skew is taken between the midpoints of early and late arrival, so the 5% derate of the whole tree
 does not count as skew. Before the ``clk_axi`` roots were split, the ``clk_axi`` flops spread over
 103.5 ps at SS. Their earliest were AXI data registers behind the divider's gate alone (427 ps
 midpoint) and their latest the flops behind a second gate (531 ps), and the clock check then held
@@ -824,14 +830,14 @@ one for each half of the peer row and one for the descriptor and free-list macro
 gets its own BUFx12f at its clock pins. BUFx12f stages ahead of the register tree's root, which the
 macros skip, make the macro clock arrive early. Stages are added, two at least and four at most,
 until the fast corner's lead is 35 ps or more, and the slice's clock tree stage stops with an error
-under 30 ps. The release 1.0 slice has two.
+under 30 ps. The release 1.1 slice has two.
 
 The typical-only macro views ask for 50 ps of input hold at every corner (an estimate), which the
 advance meets with the register's clock-to-output delay rather than with buffers. Read data gains
 the same time, and the address and write paths have the slack to give it. Registers that drive a
 macro pin directly are not LVT or SLVT.
 
-.. list-table:: Slice tree of release 1.0 (final stage, extracted, slice alone)
+.. list-table:: Slice tree of release 1.1 (final stage, extracted, slice alone)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -839,14 +845,17 @@ macro pin directly are not LVT or SLVT.
      - SS
      - FF
    * - flop arrival, 4,425 flops
-     - 234.4 to 253.2 ps
-     - 132.4 to 146.8 ps
+     - 213.4 to 243.4 ps
+     - 124.4 to 141.1 ps
    * - skew
-     - 18.8 ps
-     - 14.3 ps
+     - 29.9 ps
+     - 16.7 ps
    * - register-file clock lead over the mean flop arrival
-     - 117.0 ps
-     - 63.3 ps
+     - 108.1 ps
+     - 56.7 ps
+
+In release 1.0 the flops arrived within 18.8 ps at SS. Its 719 small gates each had a tree of the
+same two levels, and the 88 gates of release 1.1 carry trees of different widths.
 
 Power
 =====
@@ -882,9 +891,20 @@ Clock gating
 
 Register groups with a load enable are gated by ICGx1 cells, which synthesis infers from the
 enables of the RTL, and every gate takes ``scan_en`` as its test enable. Every gate's enable
-includes its domain's synchronous reset. The match array's age matrix loads as a whole when a posted
-receive is inserted, so its 630 flops a slice sit behind gates as well. ``make level-shares`` reports
-the share of gated flops on the routed layouts and lists every ungated register.
+includes its domain's synchronous reset. Synthesis puts up to 64 registers behind a gate in the
+slice and up to 16 in the spine. The limits follow the local trees that layout builds behind each
+gate: in the slice a gate of 64 registers gets a two-level tree, as small gates had before, and in
+the spine wider gates gave deeper trees than the column roots could balance (run record "Top: clock
+gates of the spine and their trees"). The match array's age matrix loads as a whole when a posted
+receive is inserted, so its 630 flops a slice sit behind gates as well. ``make level-shares``
+reports the share of gated flops on the routed layouts and lists every ungated register.
+
+Synthesis reads the top's functional constraints with ``clk_axi_as_gated_clk`` set, which leaves
+out ``clk_axi`` and counts the AXI registers as ``clk`` behind the divider's gate. It gives no
+load-enable gate to a register whose enable reads a register of another clock, and the status
+counters, the held count, the route register, the AXI registers and the context table all read
+the other clock in their enables (run record "Spine: registers with load enables and no clock
+gate"). Layout and sign-off read the constraints without the setting.
 
 .. list-table:: Gated flops on the routed layouts
    :header-rows: 1
@@ -896,12 +916,15 @@ the share of gated flops on the routed layouts and lists every ungated register.
      - clock gates
    * - ``rce_slice``
      - 4,425
-     - 4,250 (96.0%)
-     - 719
+     - 4,258 (96.2%)
+     - 88
    * - ``rce_top`` (spine)
      - 3,080
-     - 2,303 (74.8%)
-     - 402, with 184 flops behind the divider's gate alone
+     - 2,815 (91.4%)
+     - 271 with copies, and the divider's gate, with 78 flops behind the divider's gate alone
+
+A gate's clock pin loads the free-running tree with 2.06 fF (ICGx1, slow corner), and a flop's with
+0.45 fF (SDFHx1), so a gate saves clock power only from about five registers that are often idle.
 
 .. list-table:: Ungated register groups
    :header-rows: 1
@@ -909,7 +932,7 @@ the share of gated flops on the routed layouts and lists every ungated register.
 
    * - level
      - registers
-     - reason
+     - cause
    * - slice
      - valid, winner and release bits of the match array (108 flops), the port, filter and result
        valid bits, the loop and forwarding selects, and the descriptor and free-list strobes
@@ -919,21 +942,27 @@ the share of gated flops on the routed layouts and lists every ungated register.
        sets of up to six bits
      - sets too small to pay for a gate
    * - top
-     - route register of the header ingress (86), station and merge-station valid bits, column
-       reset copies, credit returns of the command ingress (96), reset synchronizers (13)
-     - they load in every cycle, or are synchronizers that must see every edge
+     - post credits of the command ingress (48), their registered returns (48) and spent bits (8),
+       the merge stations' credits (48), the header ingress's credit counts (7), the egress's event
+       registers (15), and the valid bits and drops of the ingresses, stations and merges
+     - written in every cycle, without a load enable in the RTL
    * - top
-     - the AXI registers and the context table's enables behind the divider's gate alone (184)
-     - gated by the divider's gate, which opens every other ``clk`` cycle, but written with load
-       enables that synthesis did not turn into gates
+     - reset synchronizers, the divider's toggle and the reset copies of each column and unit
+       (about 25)
+     - they must see every clock edge
    * - top
-     - the status counters of the egress (396 flops) and the copy held for an AXI read (32)
-     - written with load enables, but synthesis left them ungated; the cause was not found, and
-       gating them is an open item
+     - the context table's enable bits (64) and 12 single-bit AXI flags, behind the divider's gate
+       alone
+     - each has a load enable of its own, one bit wide, which a gate does not pay for
+   * - top
+     - the counters' carry bits (12)
+     - the enable holds whenever the carry is set, so the register loads its next value or zero
+       and synthesis needs no enable for it
 
-The age matrix's gating was added under RTL freeze. The testbench, the mutant draw of the slice and
-the equivalence proof of the slice passed on it, and the power of the workload run is given in the
-run record "Slice: age-matrix clock gating and outline".
+Release 1.0 had 719 gates in a slice and 402 in the spine, with 74.8% of the spine's flops gated.
+The age matrix's gating and the synthesis settings above were changed under RTL freeze, the first
+in the RTL and the second in the synthesis script and constraints alone. The power of the workload
+run by group is given in the README for both releases.
 
 Timing budgets
 ==============
@@ -1256,16 +1285,16 @@ Derived sizes and margins
      - 8
      - credit loop of up to 8 cycles
    * - slice routed area
-     - planned about 6,260 um² on 12,200 um² (51%); routed 5,697 um² on 10,988 um² (51.8%)
+     - planned about 6,260 um² on 12,200 um² (51%); routed 5,427 um² on 10,511 um² (51.6%)
      - 52% utilization
    * - die
-     - planned about 500 x 246 um; built 498.96 x 238.95 um
+     - planned about 500 x 246 um; built 498.96 x 230.31 um
      - four slices wide
    * - clock insertion to a core flop
-     - planned 540 ps; built 543.4 ps, 51.6 ps margin
+     - planned 540 ps; built 507.4 ps, 87.6 ps margin
      - 595 ps
    * - clock insertion through the divider
-     - planned about 640 ps; built 533.8 ps, 180.2 ps margin
+     - planned about 640 ps; built 509.2 ps, 204.8 ps margin
      - 714 ps
    * - macro clock advance at FF
      - 30 ps at least
