@@ -32,3 +32,8 @@ top_budget_views,rce_top,final (slice budget views; flat SS +91.7 FF hold +2.4; 
 slice_age_gating_outline,rce_slice,final + whole sign-off (age matrix gated 96.0%; die 114.048 x 103.68 um; record renewed),0.0746,0.0,0.0120,,0,3055.0,runs/rce_slice_age_gating.rst
 top_clk_axi_roots_chains,rce_top,final (clk_axi roots split: clk_axi skew 36.0 ps SS; 16 chains of 2405; flat SS +68.3 FF hold +2.6),0.0893,0.0,0.0026,,0,,runs/rce_top_clk_axi_skew.rst
 release_1_0,both,make release on a clean clone of 6b2abec: SIGNOFF PASS at both levels under --release; own checks pass (mutant proofs after a26ba6e),0.0746 slice / 0.1120 top,0.0,0.0120 slice / 0.0017 top,,0,3055.0 slice / 2820.6 top,runs/release_1_0.rst
+spine_gating_synthesis,rce_top,synthesis (scratch runs of the 1.0 RTL; divider output read as clk: 2737 bits behind 236 gates),,,,,,43967.5,runs/rce_top_gating_cause.rst
+slice_gates64_core95040,rce_slice,final + whole sign-off PASS (88 gates; core 110.592 x 95.04 um; 51.63%; power 13.20 mW; record renewed),0.1475,0.0,0.0116,,0,2787.0,runs/rce_slice_clock_gates.rst
+top_gates64,rce_top,final (137 gates of up to 64 registers; clk skew 104.9 ps SS; flat FF hold +1.6 ps),0.0836,0.0,0.0017,,0,,runs/rce_top_clock_gates.rst
+top_gates16_hold_margin6,rce_top,final (236 gates; hold margin 6 ps; hold buffers 7.63%; clk skew 61.3 ps),0.0672,0.0,0.0137,,0,2796.0,runs/rce_top_clock_gates.rst
+top_gates_at_registers,rce_top,final + whole sign-off PASS (gates at their registers; margin 3 ps; clk skew 46.8 clk_axi 31.1 ps; power 112.07 mW; record renewed),0.1172,0.0,0.0112,,0,2817.3,runs/rce_top_clock_gates.rst
