@@ -84,5 +84,5 @@ At SS the report finds 36 buffer inputs of ``clk`` over 60 ps of transition (81.
 an H-tree quarter buffer, after the long M7 span) and 2 outputs (61.8 ps), and on ``clk_axi`` the
 buffer that drives the ``axi_clk`` port gives 75.8 ps. Release 1.0 had 51 inputs and 7 outputs over
 60 ps, up to 91.6 ps, and 92.6 ps at the ``axi_clk`` buffer. The flops', gates' and slices' clock
-pins stay at 45.2 ps or less, and sign-off's slew check, which reads the registers' clock pins at TT,
+pins and the gates' outputs stay at 47.7 ps or less, and sign-off's slew check, which reads the registers' clock pins at TT,
 passed at both releases.
