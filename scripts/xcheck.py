@@ -305,26 +305,43 @@ def cut_reset(options):
         net = netlist.pins[instance, "A"]
     register = instance
 
-    # the gate ahead of its D pin that reads the reset
-    gate, _ = netlist.drivers[netlist.pins[register, "D"]]
-    reading = [(pin, net) for (instance, pin), net in netlist.pins.items() if instance == gate and net in polarity]
-    if len(reading) != 1:
-        raise SystemExit(f"gate {gate} ahead of {register} reads the reset on {len(reading)} pins")
-    pin, net = reading[0]
-    inactive = "1'b1" if polarity[net] == 0 else "1'b0"
+    # every gate in the combinational cone of its D pin that reads the reset
+    # Synthesis may merge the reset into logic a few gates ahead of the register, so the whole cone up to
+    # other registers and ports is searched, and each reading pin is tied inactive.
+    cuts, seen, queue = [], set(), [netlist.pins[register, "D"]]
+    while queue:
+        net = queue.pop()
+        if net in seen or net not in netlist.drivers:
+            continue
+        seen.add(net)
+        gate, _ = netlist.drivers[net]
+        if gate == "PORT" or re.match(r"^(SDF|DFF|DHL|DLL|ICG|fakeregfile)", netlist.master(gate)):
+            continue
+        for (instance, pin), input_net in netlist.pins.items():
+            if instance != gate or netlist.drivers.get(input_net) is None or netlist.drivers.get(input_net)[0] == gate:
+                continue
+            if input_net in polarity:
+                cuts.append((gate, pin, input_net))
+            else:
+                queue.append(input_net)
+    if not cuts:
+        raise SystemExit(f"no gate ahead of {register} reads the reset")
 
     text = Path(options.netlist).read_text()
-    escaped = "\\" + gate + " " if not re.fullmatch(r"[A-Za-z_]\w*", gate) else gate
-    start = text.find(f" {escaped} (")
-    if start < 0:
-        raise SystemExit(f"instance {gate} not found in the netlist text")
-    end = text.index(";", start)
-    cell = text[start:end]
-    found = re.search(rf"\.{pin}\((.*?)\)(?=,|\s*\)\s*$)", cell, re.S)
-    changed = cell[:found.start(1)] + inactive + cell[found.end(1):]
-    Path(options.output).write_text(text[:start] + changed + text[end:])
-    Path(options.output + ".target").write_text(f"{options.port} {register} {gate} {pin}\n")
-    print(f"cut: {register} behind {options.port} loses its reset, {netlist.master(gate)} {gate} pin {pin} tied to {inactive}")
+    for gate, pin, net in cuts:
+        inactive = "1'b1" if polarity[net] == 0 else "1'b0"
+        escaped = "\\" + gate + " " if not re.fullmatch(r"[A-Za-z_]\w*", gate) else gate
+        start = text.find(f" {escaped} (")
+        if start < 0:
+            raise SystemExit(f"instance {gate} not found in the netlist text")
+        end = text.index(";", start)
+        cell = text[start:end]
+        found = re.search(rf"\.{pin}\((.*?)\)(?=,|\s*\)\s*$)", cell, re.S)
+        text = text[:start] + cell[:found.start(1)] + inactive + cell[found.end(1):] + text[end:]
+        print(f"cut: {register} behind {options.port} loses its reset, {netlist.master(gate)} {gate} pin {pin} tied to {inactive}")
+    Path(options.output).write_text(text)
+    Path(options.output + ".target").write_text(
+        "\n".join(f"{options.port} {register} {gate} {pin}" for gate, pin, _ in cuts) + "\n")
 
 
 def main():
