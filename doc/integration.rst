@@ -2,7 +2,7 @@
 Hubnerite-RCE integration notes
 ===============================
 
-``rce_top`` is a hard block of 502.42 x 238.95 um with its header and command ports on the west
+``rce_top`` is a hard block of 498.96 x 230.31 um with its header and command ports on the west
 edge, its result ports on the east edge, and clock, resets, AXI4-Lite and scan on the south edge.
 The port behaviour is specified in the interface document. These notes collect what the chip around
 it and the software that drives it must do.
@@ -143,7 +143,7 @@ The power and IR-drop figures are estimates. The register files count at a fixed
 128x64 and 1.0 mW for each smaller macro, because the kit's views carry placeholder power, and their
 timing comes from typical-only views with a 10% derate (specification, Size plan and Power).
 
-.. list-table:: Release 1.0 sign-off (workload run, TT)
+.. list-table:: Release 1.1 sign-off (workload run, TT)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -151,14 +151,19 @@ timing comes from typical-only views with a 10% derate (specification, Size plan
      - slice
      - block
    * - power (estimate)
-     - 14.49 mW
-     - 123.76 mW
+     - 13.20 mW
+     - 112.07 mW
    * - of which register files (fixed estimate)
      - 11.60 mW
      - 92.8 mW
+   * - of which clock networks
+     - 0.81 mW
+     - 8.67 mW (eight slices and the spine)
    * - static IR drop, VDD and VSS (estimate)
      - 0.32% and 0.36%
-     - 0.38% and 0.34% at the top level
+     - 0.37% and 0.32% at the top level
+
+Release 1.0 drew 14.49 mW a slice and 123.76 mW for the block.
 
 Scan
 ====
@@ -265,12 +270,11 @@ The register-file views are typical only, so timing figures that rest on them ar
 Open items
 ==========
 
-* The top's hold slack is thin: +1.7 ps alone and +2.6 ps in flat timing at FF.
 * The register files are abstracts with typical-only timing and placeholder power. Their GDS
   cells are empty, so the chip's GDS must supply their layouts, and every figure that rests on them
   is an estimate.
 * Sign-off judged DRC on 240 of the top's 1,200 windows, as it draws them, and left out markers of
   14 rules that stock blocks also break. Current density was not checked, since the kit gives no
   limits.
-* Synthesis left the egress's status counters and the AXI registers behind the divider's gate alone
-  without load-enable gates (specification, Clock gating).
+* The spine's context-table enables and a few AXI flags stay behind the divider's gate alone, as
+  one-bit sets that a gate does not pay for (specification, Clock gating).

@@ -1,12 +1,76 @@
 ==========================
-Hubnerite-RCE release 1.0
+Hubnerite-RCE release 1.1
 ==========================
 
 Hubnerite-RCE is the receive context engine of one 400G NIC port. It checks each packet header
 against its connection's receive window and matches accepted headers against posted receives, at
 one header per cycle at 900 MHz and a fixed latency of 13 cycles. It is built in ASAP7 as the hard
-block ``rce_top``, 498.96 x 238.95 um, with eight hardened slices (``rce_slice``) on a spine.
-Release 1.0 is the block as signed off at both levels, handed to chip integration.
+block ``rce_top``, 498.96 x 230.31 um, with eight hardened slices (``rce_slice``) on a spine.
+Release 1.1 is release 1.0 with the power of its clock networks recovered. The RTL, the clock, the
+targets and the testbench are those of release 1.0.
+
+What changed in 1.1
+===================
+
+Sign-off's power check of release 1.0 split the block's 30.96 mW beside its register files into
+19.61 mW of clock networks, 5.89 mW of flops and 5.45 mW of logic. The clock networks were the
+target, and the spine had 777 ungated flops whose RTL gives them load enables.
+
+* Clock gates. Synthesis had split each enable into gates of up to six registers: 719 in a slice,
+  716 of them sharing their enable with other gates. A gate's clock pin loads the free-running tree
+  with 2.06 fF, against 0.45 fF for a flop, so the gates' pins were more than half of a slice's
+  free-running clock load. The synthesis script now puts up to 64 registers behind a gate in the
+  slice (88 gates) and up to 16 in the spine, where wider gates spread the flat skew to 104.9 ps.
+* Gating in the spine. Synthesis gives no load-enable gate to a register whose enable reads a
+  register of another clock. The egress's status counters and held count read ``clk_axi``, the
+  route register reads the AXI op request, and the AXI registers and the context table read
+  ``clk``. Synthesis now reads the top's functional constraints with the divider's output as
+  ``clk`` behind a gate; layout and sign-off read them as before. The spine's gated share rose from
+  74.8% to 91.4%, and every group left ungated is listed in the specification with its cause.
+* Gate placement. The H-tree script moves every spine gate to the middle of its registers before
+  the local trees are built. One gate had stood 160 um from its registers and spread the
+  ``clk_axi`` flops over 102 ps.
+* Outline. The slice lost about 1,500 cells, so its core is two 2.16 um steps lower (95.04 um) to
+  keep 52% utilization. The top's die is 8.64 um lower and its bump file was regenerated.
+* Hold at the top. Both hold repairs of the top keep a 3 ps margin, so that no release lowers the
+  top's hold slack. It rose from +1.7 to +11.2 ps.
+* Proofs. The proof of top mutant 11 now holds the egress on both sides, and four new proofs derive
+  most of mutant 21's pipeline model from the RTL.
+* Reports. ``make clock-tree-report`` reads each level's clock tree as built.
+
+.. list-table:: Release 1.1 against 1.0 (sign-off's power check, workload run at TT)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - figure
+     - slice 1.0
+     - slice 1.1
+     - top 1.0
+     - top 1.1
+   * - power beside the register files or slices
+     - 2.89 mW
+     - 1.60 mW
+     - 7.80 mW
+     - 6.49 mW
+   * - clock network
+     - 2.07 mW
+     - 0.81 mW
+     - 3.08 mW
+     - 2.19 mW
+   * - flops
+     - 0.44 mW
+     - 0.43 mW
+     - 2.37 mW
+     - 1.83 mW
+   * - logic
+     - 0.39 mW
+     - 0.36 mW
+     - 2.35 mW
+     - 2.46 mW
+
+The block's power beside its register files fell by 37.8%, to 19.26 mW, and the clock networks gave
+10.94 mW of the 11.69 mW saved. Leakage (under 0.01 mW a level at TT) was not worth moving cells to
+slower threshold voltages, and the paths that gained slack were not downsized.
 
 Contents
 ========
@@ -63,11 +127,11 @@ Contents
 Main figures
 ============
 
-The figures come from ``make release`` on a clean clone of commit 6b2abec (run record "Release
-1.0"), which rebuilt both levels, ran the sign-off command on each under the release bars and then
-every check of the project's own on the same layouts. The mutant proofs failed there because they
-could not write through the build link; commit a26ba6e fixed that alone, and they then passed in the
-same clone.
+The figures come from ``make release`` on a clean clone of commit 9c0756b (run record "Release
+1.1"), which rebuilt both levels, ran the sign-off command on each under the release bars and then
+every check of the project's own on the same layouts. The four-state self-test failed there because
+its script found no gate to cut ahead of the slice's ready register in the new netlist; commit
+768c3ea fixed that alone, and it then passed in the same clone.
 
 .. list-table::
    :header-rows: 1
@@ -80,13 +144,13 @@ same clone.
      - SIGNOFF PASS under the release bars at both levels, nothing open
      - ``make release``
    * - setup slack, SS
-     - slice +74.6 ps, top alone +112.0 ps
+     - slice +147.5 ps, top alone +117.2 ps
      - sign-off of each level
    * - hold slack, FF
-     - slice +12.0 ps, top alone +1.7 ps
+     - slice +11.6 ps, top alone +11.2 ps
      - sign-off of each level
    * - flat timing, both levels extracted
-     - ``func`` setup +68.3 ps (SS), hold +2.6 ps (FF). ``shift`` setup +976.2 ps, hold +2.6 ps.
+     - ``func`` setup +119.0 ps (SS), hold +11.9 ps (FF). ``shift`` setup +977.3 ps, hold +11.9 ps.
      - ``make flat-timing``
    * - slice port budgets
      - every slice pin within 465/0 ps in and 710/−35 ps out
@@ -95,26 +159,26 @@ same clone.
      - 900.1 Mpps, 13 cycles for every slice
      - bench run ``test=workload``
    * - clock tree, SS
-     - taps within 4.9 ps, ``clk`` insertion 543.4 ps and skew 61.8 ps, ``clk_axi`` insertion
-       533.8 ps and skew 36.0 ps
+     - taps within 6.6 ps, ``clk`` insertion 507.4 ps and skew 46.8 ps, ``clk_axi`` insertion
+       509.2 ps and skew 31.1 ps
      - ``make clock-check``
    * - outline
-     - slice 114.048 x 103.68 um (11,824.5 um²), top 498.96 x 238.95 um (119,226.5 um²)
+     - slice 114.048 x 99.36 um (11,331.8 um²), top 498.96 x 230.31 um (114,915.5 um²)
      - sign-off goals
    * - cells
-     - 17,908 a slice, 20,459 at the top, 163,723 in all
+     - 16,615 a slice, 20,573 at the top, 153,493 in all
      - ``make level-shares``
    * - slice utilization
-     - 51.84%
+     - 51.63%
      - ``make level-shares``
    * - gated flops
-     - slice 96.0%, spine 74.8%
+     - slice 96.2% (88 gates), spine 91.4% (271 gates)
      - ``make level-shares``
    * - power, workload at TT
-     - slice 14.49 mW, block 123.76 mW (estimate)
+     - slice 13.20 mW, block 112.07 mW (estimate)
      - sign-off of each level
    * - static IR drop, VDD and VSS
-     - slice 0.32% and 0.36%, top 0.38% and 0.34% (estimate)
+     - slice 0.32% and 0.36%, top 0.37% and 0.32% (estimate)
      - sign-off of each level
    * - mutants
      - slice 30 of 30 and 19 of 20, top 27 of 30 and 17 of 20 caught; each survivor proven
@@ -135,21 +199,28 @@ Known limitations
   take a 10% derate, and their power data are placeholders, so sign-off reads copies without power
   and counts each macro at the specified 1.2 or 1.0 mW. They are abstracts only, with no GDS
   layout, so the block's GDS holds them as empty cells. Macro timing, macro hold and every power
-  and IR figure are estimates.
-* Of the block's 123.76 mW, 92.8 mW is the register files' fixed estimate.
-* The slices came out at about 18,000 cells and the block at about 164,000, against estimates of
+  and IR figure are estimates. Their clock pins are half of a slice's free-running clock load.
+* Of the block's 112.07 mW, 92.8 mW is the register files' fixed estimate.
+* The slices came out at about 16,600 cells and the block at about 153,000, against estimates of
   24,000 and 204,000. The match array is already at the deepest depth that the specification
   allows (36), and no logic was added to reach the estimate.
-* The top's hold slack is thin: +1.7 ps alone and +2.6 ps flat at FF.
 * DRC was judged as sign-off draws it, on 240 of the top's 1,200 windows, and markers of 14 rules
   that stock blocks also break were not judged. Current density was not checked, since the kit
   gives no limits.
-* The proofs of mutants 11 and 21 rest on one step each that is read from the RTL rather than
-  proven (run record "Top mutants, first run on the passing testbench").
-* Synthesis left the egress's status counters and some AXI registers without load-enable gates
-  (specification, Clock gating).
+* Four facts under the proof of top mutant 21 are read from the RTL rather than proven (run record
+  "Top mutants, first run on the passing testbench").
 
 Open items
 ==========
 
 ``signoff/pending`` is empty, and the release bars passed at both levels.
+
+Release 1.0
+===========
+
+Release 1.0 is commit 6b2abec, rebuilt by ``make release`` on a clean clone (run record "Release
+1.0"); commit a26ba6e then let the mutant proofs write through the build link. It is the block as
+first signed off at both levels: slice 114.048 x 103.68 um and top 498.96 x 238.95 um, 719 clock
+gates a slice and 402 in the spine (74.8% of the spine's flops gated), slice power 14.49 mW and block
+power 123.76 mW, slice setup +74.6 ps and hold +12.0 ps, top setup +112.0 ps and hold +1.7 ps. The
+README sets its figures beside those of release 1.1.

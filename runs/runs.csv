@@ -37,3 +37,4 @@ slice_gates64_core95040,rce_slice,final + whole sign-off PASS (88 gates; core 11
 top_gates64,rce_top,final (137 gates of up to 64 registers; clk skew 104.9 ps SS; flat FF hold +1.6 ps),0.0836,0.0,0.0017,,0,,runs/rce_top_clock_gates.rst
 top_gates16_hold_margin6,rce_top,final (236 gates; hold margin 6 ps; hold buffers 7.63%; clk skew 61.3 ps),0.0672,0.0,0.0137,,0,2796.0,runs/rce_top_clock_gates.rst
 top_gates_at_registers,rce_top,final + whole sign-off PASS (gates at their registers; margin 3 ps; clk skew 46.8 clk_axi 31.1 ps; power 112.07 mW; record renewed),0.1172,0.0,0.0112,,0,2817.3,runs/rce_top_clock_gates.rst
+release_1_1,both,make release on a clean clone of 9c0756b: SIGNOFF PASS at both levels under --release; own checks pass (four-state self-test after 768c3ea),0.1475 slice / 0.1172 top,0.0,0.0116 slice / 0.0112 top,,0,2787.0 slice / 2817.3 top,runs/release_1_1.rst

@@ -9,44 +9,89 @@ register-file macros.
 
 ![routed top](doc/images/rce_top_routed.png)
 
-**Status: release 1.0, signed off.** `make release` on a clean clone of commit 6b2abec rebuilt both
-levels to GDS, gave SIGNOFF PASS at both under the release bars with nothing open, and passed every
-check of the project's own but the mutant proofs, which could not write through the build link; with
-that fixed (commit a26ba6e) they passed in the same clone (run record "Release 1.0", `runs/release_1_0.rst`). The release notes are in
-`doc/release_notes.rst`. The RTL was frozen at commit 73ac53a, with one change since, the clock gating
-of the match array's age matrix (specification, Clock gating).
+**Status: release 1.1, signed off.** Release 1.1 is release 1.0 with the power of its clock networks
+recovered, at the same clock, RTL, targets and outline goals. `make release` on a clean clone of
+commit 9c0756b rebuilt both levels to GDS, gave SIGNOFF PASS at both under the release bars with
+nothing open, and passed every check of the project's own but the four-state self-test, which could
+not build its bad netlist from the new synthesis; with that fixed (commit 768c3ea) it passed in the
+same clone (run record "Release 1.1", `runs/release_1_1.rst`). Release 1.0 is commit 6b2abec (run record "Release 1.0",
+`runs/release_1_0.rst`) and still builds from that commit. The release notes in
+`doc/release_notes.rst` say what changed and why. The RTL was frozen at commit 73ac53a, with one
+change since, the clock gating of the match array's age matrix (specification, Clock gating).
+
+## Release 1.1 against 1.0
+
+Power comes from sign-off's power check on the workload run (`test=workload`, TT), split into its
+groups. The register files count at the specification's fixed estimate, 11.60 mW a slice.
+
+| figure | 1.0, slice | 1.1, slice | 1.0, top | 1.1, top |
+|---|---|---|---|---|
+| power, all | 14.49 mW | 13.20 mW | 123.76 mW | 112.07 mW |
+| register files, or the eight slices at the top | 11.60 mW | 11.60 mW | 115.96 mW | 105.58 mW |
+| clock network | 2.07 mW | 0.81 mW | 3.08 mW | 2.19 mW |
+| flops | 0.44 mW | 0.43 mW | 2.37 mW | 1.83 mW |
+| logic | 0.39 mW | 0.36 mW | 2.35 mW | 2.46 mW |
+| leakage, within the groups above | 0.007 mW | 0.004 mW | 0.007 mW | 0.008 mW |
+| gated flops | 96.0% | 96.2% | 74.8% | 91.4% |
+| clock gates | 719 | 88 | 402 | 271 |
+| cells | 17,908 | 16,615 | 20,459 | 20,573 |
+| setup slack, SS | +74.6 ps | +147.5 ps | +112.0 ps | +117.2 ps |
+| hold slack, FF | +12.0 ps | +11.6 ps | +1.7 ps | +11.2 ps |
+
+The block's power beside its register files fell from 30.96 mW (8 x 2.89 mW in the slices and
+7.80 mW in the spine) to 19.26 mW (8 x 1.60 and 6.49), 37.8% less. The clock networks gave 10.94 mW
+of the 11.69 mW: 19.61 mW in 1.0, 8.67 mW in 1.1. In the spine the logic rose by 0.11 mW, since the
+3 ps hold margin added hold buffers. The changes:
+
+- Synthesis had split every enable into gates of up to six registers, 719 in a slice, whose clock
+  pins were 1,484 fF of the 2,676 fF that a slice's free-running clock charged each cycle. Gates now
+  take up to 64 registers in the slice and 16 in the spine (run records "Slice: larger clock gates
+  and a lower core" and "Top: clock gates of the spine and their trees").
+- The spine's status counters, held count, route register and AXI registers were ungated because
+  their enables read the other clock, which synthesis does not gate. Synthesis now reads the divider's
+  output as `clk` behind a gate (run record "Spine: registers with load enables and no clock gate").
+- The spine's gates move to the middle of their registers before their trees are built.
+- The slice's core is 4.32 um lower, to keep 52% utilization with fewer cells, and the top's die is
+  8.64 um lower.
+- The top's hold repairs keep a 3 ps margin.
 
 ## Targets and results
 
-Figures come from the release run unless the last column names another. `runs/runs.csv` has every
+Figures come from the release 1.1 run unless the last column names another. `runs/runs.csv` has every
 run, and `runs/signoff.csv` the figures that sign-off recorded.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | slice setup +74.6 ps SS; top alone +112.0 ps SS | sign-off of each level |
-| hold (FF, 8 ps uncertainty) | met | slice +12.0 ps; top alone +1.7 ps | sign-off of each level |
-| flat timing, both levels, extracted | met at SS and FF, both modes | func setup +68.3 ps SS, hold +2.6 ps FF; shift setup +976.2 ps, hold +2.6 ps | `make flat-timing` |
+| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | slice setup +147.5 ps SS; top alone +117.2 ps SS | sign-off of each level |
+| hold (FF, 8 ps uncertainty) | met | slice +11.6 ps; top alone +11.2 ps | sign-off of each level |
+| flat timing, both levels, extracted | met at SS and FF, both modes | func setup +119.0 ps SS, hold +11.9 ps FF; shift setup +977.3 ps, hold +11.9 ps | `make flat-timing` |
 | slice port budgets | set by the team, rebudgeted once from flat timing | inputs 465 ps max, 0 min; outputs 710 ps max, -35 ps min; every slice pin within them in flat timing | `make slice-budgets`; specification, Timing budgets |
 | throughput | 900 Mpps | 900.1 Mpps | bench run `test=workload` |
 | latency | 14 cycles at most, equal for every slice | 13 cycles, equal | bench run `test=workload` |
-| outline | slice at most 11,830 um², top at most 120,100 um² | slice 114.048 x 103.68 um (11,824.5 um²); top 498.96 x 238.95 um (119,226.5 um²) | sign-off goals |
-| slice utilization | 52% | 51.84% (routed) | `make level-shares` |
+| outline | slice at most 11,830 um², top at most 120,100 um² | slice 114.048 x 99.36 um (11,331.8 um²); top 498.96 x 230.31 um (114,915.5 um²) | sign-off goals |
+| slice utilization | 52% | 51.63% (routed) | `make level-shares` |
 | channels between slices | 12 um at most | 11.664 um | `make check-floorplan` |
-| tap arrival spread | 20 ps or less | 4.9 ps SS, 5.0 ps TT, 4.9 ps FF | `make clock-check` |
-| insertion delay | 595 ps to a core flop, 714 ps through the divider | 543.4 ps (`clk`), 533.8 ps (`clk_axi`) at SS | `make clock-check` |
-| flat skew | 100 ps or less | 61.8 ps over the 38,028 `clk` flops and 36.0 ps over the 452 `clk_axi` flops at SS | `make clock-check` |
+| tap arrival spread | 20 ps or less | 6.6 ps SS, 6.3 ps TT, 5.7 ps FF | `make clock-check` |
+| insertion delay | 595 ps to a core flop, 714 ps through the divider | 507.4 ps (`clk`), 509.2 ps (`clk_axi`) at SS | `make clock-check` |
+| flat skew | 100 ps or less | 46.8 ps over the 38,028 `clk` flops and 31.1 ps over the 452 `clk_axi` flops at SS | `make clock-check` |
 | SLVT share | 25% at most per level | 0% at both levels | `make level-shares` |
-| hold buffers | under 8% of cell area | slice 4.60%, top 4.73% | `make level-shares` |
-| clock gating | used throughout | 96.0% of slice flops, 74.8% of spine flops gated; every ungated group listed in the specification | `make level-shares` |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.32% VDD, 0.36% VSS; top 0.38% VDD, 0.34% VSS | sign-off of each level |
-| cells | about 24,000 per slice, 204,000 in all | 17,908 per slice and 20,459 at the top, 163,723 in all | `make level-shares` |
+| hold buffers | under 8% of cell area | slice 6.00%, top 6.64% | `make level-shares` |
+| clock gating | used throughout | 96.2% of slice flops, 91.4% of spine flops gated; every ungated group listed in the specification with its cause | `make level-shares` |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.32% VDD, 0.36% VSS; top 0.37% VDD, 0.32% VSS | sign-off of each level |
+| cells | about 24,000 per slice, 204,000 in all | 16,615 per slice and 20,573 at the top, 153,493 in all | `make level-shares` |
 | scan | every flop on a chain | 4 slice chains of 1,106 to 1,107 flops; 16 top chains of 2,405 flops each, with two lockup latches, 2,405 shift cycles | `make scan-shift`, `make check-floorplan` |
 | mutants | 85% of the draw, 70% of the control draw | slice 30 of 30 and 19 of 20; top 27 of 30 and 17 of 20; every survivor settled by a proof | sign-off; `make mutant-proofs` |
 
 The slice is smaller than the estimate at every match depth that the specification allows, so the
 depth is 36, the nearest (run record "Slice: size against the match array depth"). Figures that rest on the register files'
 typical-only views are estimates, and so are power and IR drop, which count each register file at the
-specification's fixed power: the workload run gives 14.49 mW a slice and 123.8 mW for the block.
+specification's fixed power.
+
+Release 1.0 (commit 6b2abec) measured: slice setup +74.6 ps and hold +12.0 ps, top +112.0 ps and
++1.7 ps; flat func setup +68.3 ps and hold +2.6 ps; slice die 114.048 x 103.68 um, top 498.96 x
+238.95 um; slice utilization 51.84%; `clk` insertion 543.4 ps and skew 61.8 ps, `clk_axi` 533.8 ps and
+36.0 ps; taps within 4.9 ps; hold buffers 4.60% and 4.73%; IR drop slice 0.32% and 0.36%, top 0.38%
+and 0.34%; 17,908 cells a slice and 20,459 at the top.
 
 ## Layout
 
@@ -91,6 +136,7 @@ Other targets:
 | `make slice-views` | the slice through routing, GDS and its hand-off views |
 | `make top-gds top-views` | the top through routing, GDS and its hand-off views |
 | `make handoff` | both levels' hand-off set with its manifest (integration notes, Hand-off set) |
+| `make clock-tree-report` | each level's clock tree as built: gates and the registers behind them, buffers, slew, wire and the capacitance that the free-running part switches |
 | `make signoff` | both levels rebuilt to GDS, the sign-off command on each, then the project's own checks |
 | `make release` | the same under the sign-off command's release bars, with which nothing may be open |
 
@@ -119,16 +165,16 @@ their versions are listed in `tools/README.rst`.
 
 `signoff/pending` is empty. Noted, and not closed by a bar:
 
-- The top's hold slack is thin: +1.7 ps alone and +2.6 ps flat at FF.
-- Synthesis left the egress's status counters (396 flops) and the AXI registers behind the divider's
-  gate alone (184) without load-enable gates, although the RTL gives them enables; the cause was not
-  found (specification, Clock gating).
-- Two steps of the mutant proofs rest on the RTL as read rather than on a proof: the pipeline model of
-  mutant 21 and the egress's use of the counter select for mutant 11 (run record "Top mutants, first
-  run on the passing testbench", Third follow-up).
-- The slice has about 18,000 cells against the estimate of 24,000 at the largest allowed match depth.
+- Four facts under the proof of top mutant 21 are read from the RTL rather than proven: the match
+  array's search tag while no search is valid, the cut-out units answering alike, the register
+  block's op codes and the egress counters (run record "Top mutants, first run on the passing
+  testbench").
+- Each spine gate's local tree has a BUFx12f root, also where the gate drives a few registers; these
+  roots draw 0.54 mW, and a smaller root was not tried.
+- The slice has about 16,600 cells against the estimate of 24,000 at the largest allowed match depth.
 - Power and IR drop rest on the specification's fixed register-file power, since the kit's views
   carry only placeholder energies, and the register files have no layout in the kit, so their GDS
-  cells are empty.
+  cells are empty. Their clock pins (25 fF each in their views) are half of a slice's free-running
+  clock load.
 - Sign-off's DRC runs on a drawn share of the windows (240 of the top's 1,200) and leaves out the
   rules that the kit's stock blocks also break.
