@@ -143,7 +143,7 @@ Ports
      - in
      - 3
      - ``axi_clk``
-     - read protection
+     - read protection. Bit 0 is read from release 1.2 on, and ignored in release 1.1.
    * - ``axi_rvalid``, ``axi_rready``
      - out, in
      - 1, 1
@@ -378,7 +378,7 @@ Address bit 16 selects the registers (0) or the peer window (1).
    * - 0x00000
      - ID
      - RO
-     - 0x52434501
+     - 0x52434502 in release 1.2, 0x52434501 in release 1.1
    * - 0x00004
      - CONTROL
      - RW
@@ -416,11 +416,13 @@ Address bit 16 selects the registers (0) or the peer window (1).
    * - 0x10000 + 8 *conn*
      - peer entry, low word
      - RW
-     - read: a READ op, data = window[31:0]. Write: an op chosen by wdata[31:30] (below).
+     - read: a READ op, data = window[31:0]. Write: an op chosen by wdata[31:30] (below). Reads need
+       ARPROT[0] = 1 from release 1.2 on.
    * - 0x10004 + 8 *conn*
      - peer entry, high word
      - RO
-     - read: a READ op, data = {open, count[6:0], base[23:0]}. Write: SLVERR.
+     - read: a READ op, data = {open, count[6:0], base[23:0]}. Write: SLVERR. Reads need ARPROT[0] =
+       1 from release 1.2 on.
 
 Every other address in the register half is unmapped. The counters are 32 bits wide and wrap at
 2\ :sup:`32`. The counters from 0x00020 to 0x0004C are reset by a core reset and the SLVERR counter
@@ -450,15 +452,25 @@ Responses
 ---------
 
 The response is OKAY (0) or SLVERR (2). An access that gets SLVERR has no effect and a read returns
-zero data. SLVERR is given for:
+zero data. It is counted once in the SLVERR counter, and gets one SLVERR, however many of the causes
+below apply. SLVERR is given for:
 
 * any access with AxPROT[2] = 1 (instruction access),
-* a write with AWPROT[0] = 0 (unprivileged). Unprivileged reads are allowed.
+* a write with AWPROT[0] = 0 (unprivileged),
+* a read of the peer window with ARPROT[0] = 0 (unprivileged), from release 1.2 on,
 * a peer window access with AxPROT[1] = 1 (non-secure). Registers accept non-secure accesses.
 * an unmapped address, or a write to ID, STATUS, a counter or a peer high word,
 * a peer write with ``axi_wstrb`` other than 4'b1111,
 * a peer window or counter access (0x00020 to 0x0004C) while ``hdr_online`` is low,
 * a peer op cut off by a core reset.
+
+Release 1.2 differs from release 1.1 in two points only. ID reads 0x52434502 instead of 0x52434501,
+and an unprivileged read of the peer window gets SLVERR. Such a read starts no peer op. It takes no
+header slot, no credit is withheld for it, and the peer entry is unchanged. ARPROT is sampled with
+the address at the read handshake, so a change of ``axi_arprot`` after the handshake has no effect on
+that read. Reads of the register half are served without privilege in both releases, and writes need
+AWPROT[0] = 1 in both. In release 1.1 ``axi_arprot[0]`` is ignored, and an unprivileged peer read is
+served like a privileged one.
 
 Worst-case response time of a peer op
 -------------------------------------
@@ -600,7 +612,8 @@ Where requests meet
      - the op acts between the header sampled before its slot and the one sampled after it. Its slot
        is the first edge without a header from *A* + 2 on.
    * - two AXI accesses
-     - served one at a time. A write presented together with a read is served first.
+     - served one at a time. A write presented together with a read is served first, and the read's
+       ARPROT is sampled at its own handshake after the write's response.
    * - a context entry write beside headers and commands
      - headers sampled and commands accepted at or after the edge at which ``axi_bvalid`` rises see
        the new entry, and those before the write handshake see the old one. Between these the order
@@ -627,4 +640,5 @@ Where requests meet
    * - an access in the first cycle after a reset
      - after a core reset alone, register accesses are served at once and peer accesses get SLVERR
        until ``hdr_online`` rises. After an AXI reset the access waits until the slave takes requests
-       again and is then served normally.
+       again and is then served normally. From release 1.2 on, an unprivileged peer read gets one
+       SLVERR in either case.
