@@ -1,0 +1,49 @@
+# ECO 1 on the routed top: the patched sources are a copy in the build folder, made from the frozen ones
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+# a patch that does not apply in full stops the target
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv model/*.py) mk/eco.mk
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for p in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --batch --forward --no-backup-if-mismatch < $$p || exit 1; done
+	if find $(ECO_SRC) -name '*.rej' | grep -q .; then echo "eco: rejected hunks"; exit 1; fi
+	sha256sum $(ECO_PATCHES) > $@
+
+eco-source: $(ECO_SRC)/applied
+
+.PHONY: eco-source
+
+# the project's own checks on the ECO'd top, with the release 1.1 slices
+ECO_CHECK_BUILD := $(ECO_BUILD)/checks
+ECO_FLAT = FLAT_TOP_NETLIST=$(ECO_BUILD)/final.v FLAT_TOP_SPEF=$(ECO_BUILD)/final.spef FLAT_OUT=$(ECO_CHECK_BUILD)/flat
+
+eco-flat-timing:
+	$(MAKE) --no-print-directory flat-timing $(ECO_FLAT)
+
+eco-clock-check:
+	$(MAKE) --no-print-directory clock-check $(ECO_FLAT)
+
+eco-check-floorplan:
+	python3 scripts/check_floorplan.py --level rce_top --stage final --def $(ECO_BUILD)/final.def \
+	  --slice-def $(BUILD)/rce_slice/final.def $(FLOORPLAN_LEFS) --lef $(FLOORPLAN_SLICE_LEF) \
+	  --settings 'flow/rce_top/*.tcl' --settings 'flow/rce_top_eco1/*.tcl'
+
+eco-level-shares:
+	$(MAKE) --no-print-directory level-shares SHARES_TOP_DEF=$(ECO_BUILD)/final.def SHARES_TOP_NETLIST=$(ECO_BUILD)/final.v \
+	  SHARES_DIR=$(ECO_CHECK_BUILD)/shares
+
+eco-scan-shift:
+	$(MAKE) --no-print-directory scan-shift GATESIM_TOP_NETLIST=$(ECO_BUILD)/final.v SCAN_SHIFT_BUILD=$(ECO_CHECK_BUILD)/scan_shift
+
+eco-xcheck:
+	$(MAKE) --no-print-directory xcheck GATESIM_TOP_NETLIST=$(ECO_BUILD)/final.v XCHECK_BUILD=$(ECO_CHECK_BUILD)/xcheck
+
+eco-handoff:
+	$(MAKE) --no-print-directory eco-gds eco-views
+	@mkdir -p $(ECO_BUILD)/handoff
+	python3 scripts/handoff_manifest.py --build $(BUILD) --top-folder $(ECO_BUILD) --output $(ECO_BUILD)/handoff/manifest.tsv
+
+ECO_CHECKS := eco-flat-timing eco-clock-check eco-check-floorplan eco-level-shares eco-scan-shift eco-xcheck eco-handoff
+
+.PHONY: eco-flat-timing eco-clock-check eco-check-floorplan eco-level-shares eco-scan-shift eco-xcheck eco-handoff
