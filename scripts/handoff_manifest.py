@@ -16,11 +16,13 @@ CORNERS = ("slow", "typical", "fast")
 COLUMNS = ("level", "kind", "corner", "mode", "path", "bytes", "sha256", "commit", "dirty")
 
 
-def expected(build):
+def expected(build, top_folder=None):
     """Rows of (level, kind, corner, mode, path); '-' where a column does not apply."""
     rows = []
     for level in ("rce_slice", "rce_top"):
         folder = os.path.join(build, level)
+        if level == "rce_top" and top_folder:
+            folder = top_folder
         rows += [
             (level, "database", "-", "-", os.path.join(folder, "final.odb")),
             (level, "def", "-", "-", os.path.join(folder, "final.def")),
@@ -65,9 +67,10 @@ def main():
     parser.add_argument("--build", required=True, help="build folder holding rce_slice/ and rce_top/")
     parser.add_argument("--output", help="manifest to write, tab-separated")
     parser.add_argument("--list", action="store_true", help="print the expected paths and stop")
+    parser.add_argument("--top-folder", help="folder of the top's set in place of BUILD/rce_top, such as an ECO's")
     args = parser.parse_args()
 
-    rows = expected(args.build)
+    rows = expected(args.build, args.top_folder)
     if args.list:
         for row in rows:
             print(row[-1])
