@@ -5,7 +5,8 @@ EQCHECK ?= eqcheck
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 SIGNOFF ?= signoff
-THREADS ?= 6
+# The recorded layouts were built with eight threads; the router and repairs give other layouts at another count.
+THREADS ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 COMMON_TCL := flow/common/libs.tcl flow/common/checks.tcl

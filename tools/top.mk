@@ -3,7 +3,8 @@ TOP_BUILD := $(BUILD)/rce_top
 TOP_JSON := designs/rce_top.json
 TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_JSON)"))["files"]))')
 TOP_SDC := constraints/rce_top.func.sdc
-TOP_THREADS ?= 6
+# eight, as for the recorded top; another count gives another layout
+TOP_THREADS ?= 8
 TOP_LAYPNR := laypnr -threads $(TOP_THREADS) -exit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
