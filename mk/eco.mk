@@ -44,6 +44,24 @@ eco-handoff:
 	@mkdir -p $(ECO_BUILD)/handoff
 	python3 scripts/handoff_manifest.py --build $(BUILD) --top-folder $(ECO_BUILD) --output $(ECO_BUILD)/handoff/manifest.tsv
 
-ECO_CHECKS := eco-flat-timing eco-clock-check eco-check-floorplan eco-level-shares eco-scan-shift eco-xcheck eco-handoff
+ECO_CHECKS = eco-flat-timing eco-paths eco-paths-selftest eco-clock-check eco-check-floorplan eco-level-shares eco-scan-shift \
+  eco-xcheck eco-handoff
 
 .PHONY: eco-flat-timing eco-clock-check eco-check-floorplan eco-level-shares eco-scan-shift eco-xcheck eco-handoff
+
+# slack of the paths that the ECO made or changed, in each mode at the slow and fast corners
+eco-paths:
+	$(call flat_sessions,scripts/eco_paths.tcl,$(ECO_CHECK_BUILD)/paths,func:slow func:fast shift:slow shift:fast,\
+	  TOP_NETLIST=$(ECO_BUILD)/final.v TOP_SPEF=$(ECO_BUILD)/final.spef)
+
+# the check must fail on the release 1.1 top, which lacks the new register
+eco-paths-selftest:
+	@if $(MAKE) --no-print-directory eco-paths-base > /dev/null 2>&1; then \
+	  echo "eco_paths.tcl passed the top of release 1.1"; exit 1; fi
+	@grep -q "^FAIL func slow: no pin u_axi_regs.ar_prot" $(ECO_CHECK_BUILD)/paths/selftest/eco_paths_func_slow.log
+	@echo "eco_paths.tcl fails the top of release 1.1 on the missing register"
+
+eco-paths-base:
+	$(call flat_sessions,scripts/eco_paths.tcl,$(ECO_CHECK_BUILD)/paths/selftest,func:slow,)
+
+.PHONY: eco-paths eco-paths-selftest eco-paths-base

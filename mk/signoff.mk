@@ -61,7 +61,8 @@ clock-check-selftest:
 clock-check-tight:
 	$(call flat_sessions,scripts/clock_check.tcl,$(FLAT_OUT)/selftest,func:slow,CLOCK_TAP_SPREAD=0.1 CLOCK_SKEW=1 CLOCK_CORE_INSERTION=100)
 
-# everything from a clean checkout: the slice first, then the top; every step runs, and any miss fails the target
+# everything from a clean checkout: the slice first, then the top, then ECO 1 on the routed top; every step runs, and any
+# miss fails the target
 signoff:
 	@mkdir -p $(BUILD)/rce_top
 	@failed=""; \
@@ -72,9 +73,14 @@ signoff:
 	tail -1 $(BUILD)/rce_top/signoff_rce_slice.log; \
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS) signoff/rce_top.toml > $(BUILD)/rce_top/signoff.log 2>&1 || failed="$$failed signoff:rce_top"; \
 	tail -1 $(BUILD)/rce_top/signoff.log; \
+	mkdir -p $(ECO_BUILD); \
+	$(MAKE) --no-print-directory eco-synth eco-gds eco-views || failed="$$failed eco-layout"; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS) signoff/rce_top_eco1.toml > $(ECO_BUILD)/signoff.log 2>&1 || failed="$$failed signoff:rce_top_eco1"; \
+	tail -1 $(ECO_BUILD)/signoff.log; \
 	for check in flat-timing flat-timing-selftest clock-check clock-check-selftest check-floorplan check-floorplan-selftest \
 	    level-shares level-shares-selftest scan-shift scan-shift-selftest xcheck xcheck-selftest slice-budgets slice-budgets-selftest \
-	    handoff handoff-selftest gds-repeat gds-repeat-selftest gds-merge-selftest mutant-proofs mutant-proofs-selftest; do \
+	    handoff handoff-selftest gds-repeat gds-repeat-selftest gds-merge-selftest mutant-proofs mutant-proofs-selftest \
+	    $(ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check FLOORPLAN_STAGE=final || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every level and check passed"

@@ -142,14 +142,6 @@ proc functional_loads {net} {
     return $loads
 }
 
-proc scan_loads {net} {
-    set loads {}
-    foreach term [$net getITerms] {
-        if {[$term isInputSignal] && [[$term getMTerm] getName] eq "SI"} { lappend loads $term }
-    }
-    return $loads
-}
-
 proc place_near {inst others} {
     set x 0
     set y 0
@@ -165,8 +157,10 @@ proc place_near {inst others} {
 set new_cells {}
 
 # ARPROT[0] register
-# It is captured like bits 2:1, so it copies the data gate of bit 1 with the port's new buffer as input, takes
-# the clock gate, clock and scan enable of bit 1, and follows bit 1 on its scan chain.
+# It is captured like bits 2:1, so it copies the data gate of bit 1 with the port's new buffer as input, and
+# takes the clock gate, clock and scan enable of bit 1. It goes just ahead of bit 1 on the scan chain, so
+# that both of its chain hops stay within the gate's branch. Behind bit 1, its light output reached the next
+# flop, on another branch, with hold 0.3 ps under release 1.1's worst.
 set prot1 [cell {u_axi_regs.ar_prot[1]$_DFFE_PP_}]
 set prot1_n [pin_net $prot1 QN]
 set prot1_gate [[driver [pin_net $prot1 D]] getInst]
@@ -182,7 +176,8 @@ if {$port_pin eq "" || ![same_cube [cube $reset_net] {u_axi_regs.rst_n 1}]} {
     error "the data gate of ar_prot\[1\] is not the port bit and the local reset"
 }
 set prot1_loads [functional_loads $prot1_n]
-set prot1_next [scan_loads $prot1_n]
+set prot1_scan_in [$prot1 findITerm SI]
+set chain_net [pin_net $prot1 SI]
 
 set port_net [[$block findBTerm {axi_arprot[0]}] getNet]
 set prot0_port [new_net eco1_axi_arprot0]
@@ -196,8 +191,8 @@ set data_gate [new_cell [[$prot1_gate getMaster] getName] eco1_ar_prot0_gate \
 # the register takes the name that synthesis gives it, escaped as the database keeps it
 set prot0_reg [new_cell [[$prot1 getMaster] getName] {u_axi_regs.ar_prot\[0\]$_DFFE_PP_} \
     [list CLK [pin_net $prot1 CLK] SE [pin_net $prot1 SE] D $prot0_d QN $prot0_n]]
-move_loads $prot1_next $prot0_n
-[$prot0_reg findITerm SI] connect $prot1_n
+[$prot0_reg findITerm SI] connect $chain_net
+move_loads [list $prot1_scan_in] $prot0_n
 
 # privilege term of a peer read
 # Bit 1 is read only in the peer read's condition, as !ar_prot[1], which becomes !ar_prot[1] && ar_prot[0].
