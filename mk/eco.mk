@@ -65,3 +65,18 @@ eco-paths-base:
 	$(call flat_sessions,scripts/eco_paths.tcl,$(ECO_CHECK_BUILD)/paths/selftest,func:slow,)
 
 .PHONY: eco-paths eco-paths-selftest eco-paths-base
+
+# the proofs of the surviving mutants, on the patched RTL
+eco-mutant-proofs: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory mutant-proofs MUTANT_SOURCE_ROOT=$(ECO_SRC) MUTANT_PROOF_DIR=$(MUTANT_PROOF_DIR)/eco1
+
+.PHONY: eco-mutant-proofs
+
+# the README's picture, drawn from the ECO'd top
+eco-doc-picture: $(ECO_BUILD)/final.odb flow/rce_top/picture.tcl
+	@mkdir -p doc/images
+	DEF=$(ECO_BUILD)/final.def SLICE_LEF=$(TOP_SLICE_LEF) IMAGE=doc/images/rce_top_routed.png RESOLUTION=0.4 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/rce_top/picture.tcl > $(ECO_BUILD)/doc_picture.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/doc_picture.log; exit 1; }
+
+.PHONY: eco-doc-picture

@@ -10,11 +10,14 @@ MUTANT_PROOF_TIMEOUT ?= 900
 # neither have the proofs of its pipeline model (top_021_*).
 MUTANT_PROOF_INPUTS := $(wildcard formal/*.sv formal/*.patch rtl/*.sv rtl/macros/*.sv) $(BENCH_BUILD)/cells.sv
 
+# MUTANT_SOURCE_ROOT holds the rtl/ folder that the proofs read: the checkout's, or the patched copy of an ECO.
+MUTANT_SOURCE_ROOT ?= .
+
 define mutant_proof_sources
 rm -rf $(1) && mkdir -p $(1)/src
-cp rtl/*.sv rtl/macros/*.sv formal/*.sv $(BENCH_BUILD)/cells.sv $(1)/src/
+cp $(MUTANT_SOURCE_ROOT)/rtl/*.sv $(MUTANT_SOURCE_ROOT)/rtl/macros/*.sv formal/*.sv $(BENCH_BUILD)/cells.sv $(1)/src/
 if [ -f formal/$(2).patch ]; then source=$$(sed -n 's|^--- a/||p' formal/$(2).patch | head -n 1); \
-  patch -s -o $(1)/src/$$(basename $$source .sv)_mutated.sv $$source formal/$(2).patch; fi
+  patch -s -o $(1)/src/$$(basename $$source .sv)_mutated.sv $(MUTANT_SOURCE_ROOT)/$$source formal/$(2).patch; fi
 cp formal/$(2).sby $(1)/
 endef
 
