@@ -45,7 +45,7 @@ eco-handoff:
 	python3 scripts/handoff_manifest.py --build $(BUILD) --top-folder $(ECO_BUILD) --output $(ECO_BUILD)/handoff/manifest.tsv
 
 ECO_CHECKS = eco-flat-timing eco-paths eco-paths-selftest eco-clock-check eco-check-floorplan eco-level-shares eco-scan-shift \
-  eco-xcheck eco-handoff
+  eco-xcheck eco-handoff eco-mutant-proofs
 
 .PHONY: eco-flat-timing eco-clock-check eco-check-floorplan eco-level-shares eco-scan-shift eco-xcheck eco-handoff
 

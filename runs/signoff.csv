@@ -28,3 +28,18 @@ rce_top,setup_slack_ns,0.117151
 rce_top,synth_cells,9928
 rce_top,timed_endpoints,16340
 rce_top,wire_length_um,268781
+rce_top_eco1,bench_latency_cycles,13
+rce_top_eco1,bench_mpps,900.1
+rce_top_eco1,cell_area_um2,2818.56
+rce_top_eco1,core_area_um2,109411
+rce_top_eco1,die_area_um2,114915
+rce_top_eco1,excepted_endpoints,8
+rce_top_eco1,exceptions,6
+rce_top_eco1,hold_slack_ns,0.011152
+rce_top_eco1,max_delays_ns,1.111
+rce_top_eco1,period_ns,1.111
+rce_top_eco1,power_mw,112.066
+rce_top_eco1,setup_slack_ns,0.117151
+rce_top_eco1,synth_cells,9996
+rce_top_eco1,timed_endpoints,16344
+rce_top_eco1,wire_length_um,269055
