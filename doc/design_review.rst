@@ -6,7 +6,10 @@ The architecture was reviewed before design work by working concrete cases throu
 counts against the floorplan, budgets across boundaries and corners, the clock and power plans and
 the design's own hazards. Each finding below has a failing case, and the architecture carries the
 fix. R1 to R15 came from the first reading and S1 to S5 from a second reading of the fixed plan.
-Q1 to Q5 came from a reading of the signed-off design, without running its flow.
+Q1 to Q5 came from a reading of the signed-off design, Q6 to Q10 from a reading of release 1.0 and
+Q11 to Q14 from a reading of release 1.1, each without running the flow. E1 to E5 came from a reading
+of the plan of ECO 1 (release 1.2), given with the requirements, the interface document, the AXI register
+block's RTL and the top's sign-off configuration.
 Test names are those of the testbench runs, the directed cases in ``tests/cases`` and the flow's
 checks.
 
@@ -242,3 +245,68 @@ checks.
        in the run record.
      - ``make mutant-proofs mutant-proofs-selftest``; run record "Top mutants, first run on the
        passing testbench"
+   * - Q10
+     - The block has no spare cells, so a change after tape-out would need base layers.
+     - note
+     - None for now, since every cell of release 1.0 serves the function. ECO 1 places its eleven new
+       cells on free sites, which is a change of the base layers.
+     - left for a derivative decision
+   * - Q11
+     - The flow's thread counts defaulted to 6 at both levels while the recorded figures and the
+       release run used 8, and the layouts differ with the count.
+     - moderate
+     - Both defaults are 8, the count of the recorded build.
+     - ``make release`` on a clean clone with the defaults; run record "Release 1.2" (final DEF and GDS
+       checksums of both base levels against release 1.1)
+   * - Q12
+     - Hold buffers rose to 6.00% of cell area in the slice and 6.64% at the top in release 1.1, and
+       the slice's cause was not read.
+     - minor
+     - The ECO reports the top's share, 6.64% after ECO 1 (no hold buffer added). The slice's cause is
+       read at the next change of its base layers; ECO 1 changes no slice.
+     - ``make eco-level-shares``; run record "Top: ECO 1"
+   * - Q13
+     - The constraints set no transition limit on clock paths, and some clock buffers read over 60 ps
+       at SS.
+     - minor
+     - Open. ECO 1 adds one sink to a leaf net of a spine gate's tree and rebuilds no tree, so the
+       limit is left for the next change of the tree.
+     - none yet
+   * - Q14
+     - Each spine gate's local tree has a BUFx12f root, and paths that gained slack in release 1.1 were
+       not downsized.
+     - note
+     - Left for a later power job. ECO 1 changes neither.
+     - none
+   * - E1
+     - ``axi_arprot[0]`` had no load in release 1.1, so the port got no buffer, and edits derived from
+       the patched RTL would let the port drive the new register's logic directly.
+     - serious
+     - The ECO adds ``eco1_axi_arprot0_buf`` on the port, beside the buffer of ``axi_arprot[1]``.
+     - sign-off of ``rce_top_eco1`` (electrical, structure)
+   * - E2
+     - The new register adds two scan chain hops, and the new port path has a minimum input delay of
+       0 against ``axi_clk``, while the plan had no hold repair after the edits.
+     - serious
+     - The base flow's routed hold repair runs after the edits with its 3 ps margin, in the functional
+       mode with the scan enable free and in the shift mode.
+     - sign-off of ``rce_top_eco1`` (slack at FF in both modes); ``make eco-flat-timing eco-paths``
+   * - E3
+     - The top's configuration listed ``axi_arprot[0]`` as an unread input.
+     - minor
+     - The ECO's configuration leaves that entry out.
+     - sign-off of ``rce_top_eco1`` (structure)
+   * - E4
+     - The interface document stated that unprivileged reads are allowed and that ID is 0x52434501.
+     - minor
+     - The interface document states the behaviour of release 1.2 beside that of release 1.1, and the
+       patched testbench was written from it.
+     - the ECO's twelve directed cases in the patched bench (runs test=config and test=reset_phase;
+       specification, ECO 1, Directed cases of release 1.2)
+   * - E5
+     - The plan's own checks on the ECO'd top left out the four-state check and the floorplan and
+       chain check.
+     - minor
+     - Both run on the ECO'd top, with the flat timing, clock, level-share, scan shift and hand-off
+       checks.
+     - ``make signoff`` (``eco-xcheck``, ``eco-check-floorplan`` and the other ECO checks)

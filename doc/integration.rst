@@ -112,7 +112,9 @@ Software rules
 * Read the counters after traffic has settled. Set CONTROL HOLD for a consistent set of readings,
   and write CONTROL CLEAR to clear them.
 * Peer accesses and counter reads get SLVERR while ``hdr_online`` is low. Writes must be privileged,
-  peer accesses secure, and peer writes must set all four byte strobes.
+  peer accesses secure, and peer writes must set all four byte strobes. From release 1.2 on, peer
+  reads must be privileged too (ARPROT[0] = 1). Drivers can tell the releases apart by ID, 0x52434501
+  in release 1.1 and 0x52434502 in release 1.2.
 
 Pins
 ====
@@ -177,7 +179,9 @@ shift cycle and are not counted. In the routed top of the chain-balance run (run
 balance") every chain holds 2,405 flops, 192 or 193 of them on the spine, so a full load takes 2,405 shift
 cycles. A chain inverts its data when it holds an odd number of inverting stages, because the scan flops
 have only an inverted output. In that layout all 16 chains invert it (``make scan-shift`` prints each
-chain's length and polarity). Every clock gate opens with ``scan_en``, so the
+chain's length and polarity). In release 1.2 the register that ECO 1 adds stands on chain 2, which then
+holds 2,406 flops and passes its data uninverted. The other chains are unchanged, and a full load
+takes 2,406 shift cycles. Every clock gate opens with ``scan_en``, so the
 AXI domain shifts with the rest. In the RTL ``scan_out`` is tied to zero and the chains are stitched
 by the flow.
 
@@ -185,7 +189,9 @@ Hand-off set
 ============
 
 ``make handoff`` builds both levels from the checkout and lists the files of the set in
-``build/handoff/manifest.tsv``. The slice is built first, so that the top reads the routed slice's
+``build/handoff/manifest.tsv``. For release 1.2, ``make eco-handoff`` lists the same set with the
+ECO'd top from ``build/rce_top_eco1/`` in ``build/rce_top_eco1/handoff/manifest.tsv``. Its slice
+files are those of release 1.1, and the top's files have the same names and ports. The slice is built first, so that the top reads the routed slice's
 views rather than the stand-ins its stages use while those are missing. The files stay where the flow
 writes them, in ``build/rce_slice/`` and ``build/rce_top/``, and the constraints are read from
 ``constraints/``.

@@ -1315,6 +1315,130 @@ Derived sizes and margins
      - under 8% of cell area
      -
 
+ECO 1 (release 1.2)
+===================
+
+Release 1.2 is release 1.1 with one change in the AXI register block, made as an ECO on the routed and
+signed-off top. A read of the peer window with ARPROT[0] = 0 gets SLVERR and starts no op, and ID reads
+0x52434502 (see the interface document, Responses). The slices, the ports, the constraints and every other
+unit are unchanged. The RTL, the testbench and the reference model of release 1.1 stay as they are, and
+the change stands as patches in ``eco/`` that ``make eco-source`` applies to a copy in the build folder.
+
+RTL change
+----------
+
+The register block keeps all three bits of ARPROT from the read handshake (release 1.1 kept bits 2:1),
+and a peer read starts its op only with ``ar_prot[0]`` set. A peer read without it is answered at once
+with SLVERR and zero data and is counted, like every other refused access. ID is a constant of the
+block.
+
+Gate-level edits
+----------------
+
+The edits are derived from the RTL change and made by ``flow/rce_top_eco1/eco.tcl`` on the signed-off
+database. Registers are found by name, and the decode nets that the ID bits need are found by function:
+the script reads each net's fan-in back to registers through AND gates, buffers and inverters and takes
+the net nearest the read-data registers that is high exactly for the wanted register values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 54
+
+   * - cell
+     - type
+     - function
+   * - ``eco1_axi_arprot0_buf``
+     - BUFx2
+     - input buffer of ``axi_arprot[0]``, beside that of ``axi_arprot[1]`` at the south edge
+   * - ``eco1_ar_prot0_gate``
+     - AND2x2
+     - data of the new register, the port bit and the local reset, as for ``ar_prot[1]``
+   * - ``u_axi_regs.ar_prot[0]``
+     - SDFHx1
+     - the new register, on the clock gate and scan enable of ``ar_prot[1]`` and just ahead of it on
+       its chain, so that both new chain hops stay within that gate's branch
+   * - ``eco1_ar_prot0_inv``, ``eco1_ar_prot_priv``
+     - INVx1, AND2x2
+     - ``!ar_prot[1] && ar_prot[0]``, which replaces ``!ar_prot[1]`` at every load that is not a scan input
+   * - ``eco1_id_state_gate``, ``eco1_id_read_gate``
+     - AND3x1, AND3x1
+     - an ID read: ACCESS state, a read, word 0, the register half and ARPROT[2] = 0
+   * - ``eco1_id_read_inv``, ``eco1_id_bit0_gate``
+     - INVx1, AND2x2
+     - read data bit 0 cleared on an ID read
+   * - ``eco1_out_of_reset_gate``, ``eco1_id_bit1_gate``
+     - NOR2x1, AO21x1
+     - read data bit 1 set on an ID read while neither AXI reset is asserted
+
+In release 1.1 ``ar_prot[1]`` is read only in the peer read's condition, as ``!ar_prot[1]``, and the
+patched condition reads ``!ar_prot[1] && ar_prot[0]``, so each functional load of the register takes the
+AND of both. The two ID bits differ from release 1.1 only in a cycle that loads ID into the read data,
+so bit 0 is cleared and bit 1 set in exactly that cycle. Bit 1 is also kept clear under the read data's
+reset, which that cycle can meet when ``axi_rst_n`` falls during an ID read.
+
+ECO steps
+---------
+
+The stage reads the routed top of release 1.1, removes the fillers, makes the edits under incremental
+global routing, and places each new cell at the middle of the cells that it connects. Every cell of
+release 1.1 is locked while the new cells are legalized, so that they take free sites beside their
+logic. The wires of the nets that the edits touch are removed and those nets alone are routed again. The
+base flow's routed hold repair then runs with its 3 ps margin, in the functional mode with the scan
+enable free and in the shift mode, with the cells of release 1.1 locked and kept from resizing, and
+padding only ends that miss the margin. The base flow's final stage lays the fillers, extracts and
+writes the views, and the GDS is merged as for the base. The script stops if any cell of release 1.1
+has moved, changed or gone.
+
+The new register adds one flop and one inversion to top chain 2, which then holds 2,406 flops and
+passes its data uninverted from ``scan_in[2]`` to ``scan_out[2]``. The chains stay within 1% of their
+mean.
+
+Directed cases of release 1.2
+-----------------------------
+
+The patched testbench holds twelve directed cases for release 1.2, each printed with its name and
+verdict. They run inside the bench's existing runs, since sign-off allows twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - case
+     - run
+     - what is checked
+   * - ``unprivileged_peer_low``, ``unprivileged_peer_high``
+     - config
+     - an unprivileged read of each word beside a full-rate stream on its connection: SLVERR, zero
+       data, the SLVERR counter one higher, no edge without a header in the 28 after the handshake,
+       every result as the model gives it without an op, and the entry unchanged on a privileged read
+   * - ``prot_values``
+     - config
+     - ARPROT 000, 001, 011, 010, 101, 111, 100 and 110 on a peer read: OKAY only for 001, one SLVERR
+       and one count for each other value
+   * - ``unprivileged_registers``
+     - config
+     - ID (0x52434502), CONTROL, STATUS, a status counter, a context entry and the SLVERR counter read
+       with ARPROT 000: OKAY and their values
+   * - ``privileged_peer``
+     - config
+     - both words read with ARPROT 001: OKAY and the entry
+   * - ``prot_between_reads``
+     - config
+     - privileged, unprivileged and privileged reads of one word back to back
+   * - ``prot_after_handshake``
+     - config
+     - ARPROT changed right after the handshake has no effect on that read
+   * - ``write_with_unprivileged_read``
+     - config
+     - a peer write and an unprivileged read presented together: the write first, then SLVERR
+   * - ``unprivileged_peer_offline``
+     - reset_phase
+     - an unprivileged peer read while ``rst_n`` is low: one SLVERR and one count
+   * - ``after_core_reset``, ``after_axi_reset``, ``after_joint_reset``
+     - reset_phase
+     - an unprivileged peer read as the first access after each reset: one SLVERR, no op, and the
+       entry as the reset left it
+
 Reference model and directed cases
 ==================================
 
