@@ -21,7 +21,7 @@ top_route_slice_views_margin10,rce_top,final (slice views 00:10; hold margins 5 
 top_route_slice_views_2203hold,rce_top,final (SS/FF worst; 2203 hold buffers),0.1228,0.0,0.0106,grt 0 edges short,0,2838,runs/rce_top_htree_route.rst
 top_route_final_0100,rce_top,final + flat timing (SS setup 114.3 ps; FF hold 3.0 ps; flat SS +116.5/+24.3 FF +332.6/+2.9),0.1143,0.0,0.0030,grt 0 edges short (87 tracks over adjusted capacity on 85 edges),0,2801,runs/rce_top_htree_route.rst
 slice_mutants_1,rce_slice,mutants (48 caught or hung of 50 not proved; 2 survivors),,,,,,,runs/rce_slice_mutants.rst
-top_mutants_1,rce_top,mutants (all draw 24 of 30 caught, 80% against 85%; 12 survivors),,,,,,,runs/rce_top_mutants.rst
+top_mutants_1,rce_top,"mutants (all draw 24 of 30 caught, 80% against 85%; 12 survivors)",,,,,,,runs/rce_top_mutants.rst
 top_grid_ir_0300,rce_top,final (M7 centre pair over each slice; M8/M9 2 um on 6.4 um; IR VDD 1.63% VSS 1.73%; 1698 hold buffers),0.0962,0.0,0.0029,grt 0 edges short (114 tracks over adjusted capacity on 112 edges),0,2876,runs/rce_top_ir.rst
 top_flat_0332,rce_top,flat timing and clock check on the 02:46 layout (func SS +131.9/+12.6 FF +333.8/+2.9; clk insertion 551.1 ps skew 77.9 ps; clk_axi insertion 534.3 ps; taps 1.9 ps),0.1319,0.0,0.0029,,,,runs/rce_top_ir.rst
 slice_macro_power_views,rce_slice,final of 00:39 (sign-off power and IR with register-file views at the specified power; IR 0.35%/0.34%),0.1465,0.0,0.0118,,0,2992.0,runs/rce_slice_resize.rst
@@ -38,3 +38,7 @@ top_gates64,rce_top,final (137 gates of up to 64 registers; clk skew 104.9 ps SS
 top_gates16_hold_margin6,rce_top,final (236 gates; hold margin 6 ps; hold buffers 7.63%; clk skew 61.3 ps),0.0672,0.0,0.0137,,0,2796.0,runs/rce_top_clock_gates.rst
 top_gates_at_registers,rce_top,final + whole sign-off PASS (gates at their registers; margin 3 ps; clk skew 46.8 clk_axi 31.1 ps; power 112.07 mW; record renewed),0.1172,0.0,0.0112,,0,2817.3,runs/rce_top_clock_gates.rst
 release_1_1,both,make release on a clean clone of 9c0756b: SIGNOFF PASS at both levels under --release; own checks pass (four-state self-test after 768c3ea),0.1475 slice / 0.1172 top,0.0,0.0116 slice / 0.0112 top,,0,2787.0 slice / 2817.3 top,runs/release_1_1.rst
+eco1_trial_hold_padding,rce_top_eco1,ECO stage trial: base hold repair as it stands padded 257 ends of the unchanged design with 218 buffers (flow's figures),0.1005,0.0,0.0119,,0,,runs/rce_top_eco1.rst
+eco1_register_name,rce_top_eco1,final + sign-off parasitics FAIL: the new register's unescaped name left its 5 nets without parasitics,0.1172,0.0,0.0109,,0,2818.6,runs/rce_top_eco1.rst
+eco1_chain_behind,rce_top_eco1,final + sign-off slack: new register behind ar_prot[1] on its chain; hold 10.9 ps on the new hop,0.1172,0.0,0.0109,,0,2818.6,runs/rce_top_eco1.rst
+eco1_chain_ahead,rce_top_eco1,final + whole sign-off PASS with --record (register ahead of ar_prot[1]; 13 cells added; 34 nets rerouted; 112.07 mW),0.1172,0.0,0.0112,,0,2818.6,runs/rce_top_eco1.rst
