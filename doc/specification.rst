@@ -1384,11 +1384,11 @@ global routing, and places each new cell at the middle of the cells that it conn
 release 1.1 is locked while the new cells are legalized, so that they take free sites beside their
 logic. The wires of the nets that the edits touch are removed and those nets are routed again. The
 router can still move a neighbour's wires to clear a marker, and in ECO 1 it moved those of eight
-untouched nets (run record "Top: ECO 1"). The base flow's routed hold repair then runs with its 3 ps margin, in the functional mode with the scan
-enable free and in the shift mode, with the cells of release 1.1 locked and kept from resizing, and
-padding only ends that miss the margin. The base flow's final stage lays the fillers, extracts and
-writes the views, and the GDS is merged as for the base. The script stops if any cell of release 1.1
-has moved, changed or gone.
+untouched nets (run record "Top: ECO 1"). The base flow's routed hold repair then runs with its 3 ps
+margin, in the functional mode with the scan enable free and in the shift mode, with the cells of
+release 1.1 locked and kept from resizing, and padding only ends that miss the margin. The base flow's
+final stage lays the fillers, extracts and writes the views, and the GDS is merged as for the base. The
+script stops if any cell of release 1.1 has moved, changed or gone.
 
 The new register adds one flop and one inversion to top chain 2, which then holds 2,406 flops and
 passes its data uninverted from ``scan_in[2]`` to ``scan_out[2]``. The chains stay within 1% of their
