@@ -1,13 +1,71 @@
 ==========================
-Hubnerite-RCE release 1.1
+Hubnerite-RCE release 1.2
 ==========================
 
 Hubnerite-RCE is the receive context engine of one 400G NIC port. It checks each packet header
 against its connection's receive window and matches accepted headers against posted receives, at
 one header per cycle at 900 MHz and a fixed latency of 13 cycles. It is built in ASAP7 as the hard
 block ``rce_top``, 498.96 x 230.31 um, with eight hardened slices (``rce_slice``) on a spine.
-Release 1.1 is release 1.0 with the power of its clock networks recovered. The RTL, the clock, the
-targets and the testbench are those of release 1.0.
+Release 1.2 is release 1.1 with one functional change, ECO 1, made on the routed and signed-off top.
+Release 1.1 is release 1.0 with the power of its clock networks recovered, at the RTL, clock, targets
+and testbench of release 1.0.
+
+What changed in 1.2
+===================
+
+A read of the peer window with ARPROT[0] = 0 (unprivileged) now gets SLVERR. It returns zero data, is
+counted once in the SLVERR counter and starts no peer op, so it takes no header slot and withholds no
+credit. Reads of the register half and every write behave as in release 1.1. ID reads 0x52434502, so
+that software can tell the two releases apart. The peer entries hold the sequence state of every
+connection, which unprivileged software must not read. The interface document gives the behaviour of
+both releases side by side.
+
+* The RTL change keeps all three ARPROT bits from the read handshake and requires ARPROT[0] for a peer
+  read's op. It stands as a patch in ``eco/``, with the testbench's and the reference model's, and
+  ``make eco-source`` applies them to a copy. The RTL, testbench, cases and base flow are release
+  1.1's, and the base flow rebuilds the release 1.1 layouts byte for byte.
+* The ECO stage edits the routed top of release 1.1 with eleven cells, found and wired by query:
+  an input buffer on ``axi_arprot[0]`` beside the other AXI input buffers, the new register on the
+  clock gate and scan chain of ``ar_prot[1]``, two cells of the privilege term and six of the ID bits
+  (specification, ECO 1). New cells take free sites with every other cell locked, the touched nets
+  are routed again, and the base flow's hold repair runs with its 3 ps margin in both modes, padding
+  only ends that miss it. Fill, extraction, views and GDS follow as in the base flow.
+* ``rce_top_eco1`` has its own sign-off configuration with the top's limits, a ``[frozen]`` table
+  that holds ports, pins, pin order, outline and placement to the signed-off top, goals for the cells
+  and nets that the ECO changes, equivalence against the patched RTL resynthesized, and the patched
+  bench. ``make signoff`` and ``make release`` build and sign it off after both base levels.
+* The patched testbench has twelve directed cases in its config and reset_phase runs (specification,
+  ECO 1, Directed cases of release 1.2).
+* The thread counts of both levels default to 8, the count of the recorded build (review row Q11).
+
+.. list-table:: Release 1.2 against 1.1, top level (sign-off, workload run at TT for power)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - top 1.1
+     - top 1.2
+   * - cells added, removed, moved, resized
+     -
+     - 13, 0, 0, 0
+   * - nets rerouted (sign-off's count)
+     -
+     - 34
+   * - setup slack SS, top alone and flat
+     - +117.2 ps, +119.0 ps
+     - +117.2 ps, +119.0 ps
+   * - hold slack FF, top alone and flat
+     - +11.2 ps, +11.9 ps
+     - +11.2 ps, +11.9 ps
+   * - hold buffers, share of cell area
+     - 6.64%
+     - 6.64%
+   * - power, block
+     - 112.07 mW
+     - 112.07 mW
+
+Two of the 13 cells are repeaters that the repair put on the port's 100 um net. The router also moved
+the wires of eight nets that the edits did not touch (run record "Top: ECO 1").
 
 What changed in 1.1
 ===================
@@ -90,6 +148,10 @@ Contents
    * - testbench
      - ``tb/``
      - self-checking top-level testbench, twelve runs (``make bench``)
+   * - ECO 1
+     - ``eco/``, ``flow/rce_top_eco1/``
+     - patches of the RTL, testbench and reference model for release 1.2, and the ECO stage on the
+       routed top (``make eco-gds eco-views``)
    * - reference model and cases
      - ``model/``, ``tests/cases/``
      - Python reference model, directed cases with their expected results, Murphi models of the
@@ -108,8 +170,8 @@ Contents
        each level, with a manifest of the set (integration notes, section Hand-off set)
    * - sign-off configuration
      - ``signoff/``
-     - configuration and locked limits of each level, the top's bump file, and the pending list,
-       which is empty
+     - configuration and locked limits of each level and of the ECO'd top, the top's bump file, and
+       the pending list, which is empty
    * - project checks
      - ``scripts/``, ``mk/``
      - flat timing with a boundary summary of each slice, clock check, slice port budgets,
@@ -127,11 +189,11 @@ Contents
 Main figures
 ============
 
-The figures come from ``make release`` on a clean clone of commit 9c0756b (run record "Release
-1.1"), which rebuilt both levels, ran the sign-off command on each under the release bars and then
-every check of the project's own on the same layouts. The four-state self-test failed there because
-its script found no gate to cut ahead of the slice's ready register in the new netlist; commit
-768c3ea fixed that alone, and it then passed in the same clone.
+The figures come from ``make release`` on a clean clone of commit 42f08b8 (run record "Release
+1.2"), which rebuilt both levels and ECO 1 with the default thread counts, ran the sign-off command on
+each level and on the ECO'd top under the release bars, and then every check of the project's own on
+the same layouts. The base levels' final DEF and GDS were equal byte for byte to release 1.1's, so the
+slice's figures and those of the top alone are release 1.1's. Top figures are the ECO'd top's.
 
 .. list-table::
    :header-rows: 1
@@ -141,17 +203,18 @@ its script found no gate to cut ahead of the slice's ready register in the new n
      - value
      - run
    * - sign-off verdict
-     - SIGNOFF PASS under the release bars at both levels, nothing open
+     - SIGNOFF PASS under the release bars at ``rce_slice``, ``rce_top`` and ``rce_top_eco1``,
+       nothing open
      - ``make release``
    * - setup slack, SS
      - slice +147.5 ps, top alone +117.2 ps
-     - sign-off of each level
+     - sign-off of each level and of the ECO'd top
    * - hold slack, FF
      - slice +11.6 ps, top alone +11.2 ps
-     - sign-off of each level
+     - sign-off of each level and of the ECO'd top
    * - flat timing, both levels extracted
      - ``func`` setup +119.0 ps (SS), hold +11.9 ps (FF). ``shift`` setup +977.3 ps, hold +11.9 ps.
-     - ``make flat-timing``
+     - ``make eco-flat-timing``
    * - slice port budgets
      - every slice pin within 465/0 ps in and 710/−35 ps out
      - ``make slice-budgets``
@@ -161,36 +224,36 @@ its script found no gate to cut ahead of the slice's ready register in the new n
    * - clock tree, SS
      - taps within 6.6 ps, ``clk`` insertion 507.4 ps and skew 46.8 ps, ``clk_axi`` insertion
        509.2 ps and skew 31.1 ps
-     - ``make clock-check``
+     - ``make eco-clock-check``
    * - outline
      - slice 114.048 x 99.36 um (11,331.8 um²), top 498.96 x 230.31 um (114,915.5 um²)
      - sign-off goals
    * - cells
-     - 16,615 a slice, 20,573 at the top, 153,493 in all
-     - ``make level-shares``
+     - 16,615 a slice, 20,586 at the top, 153,506 in all
+     - ``make eco-level-shares``
    * - slice utilization
      - 51.63%
      - ``make level-shares``
    * - gated flops
      - slice 96.2% (88 gates), spine 91.4% (271 gates)
-     - ``make level-shares``
+     - ``make eco-level-shares``
    * - power, workload at TT
      - slice 13.20 mW, block 112.07 mW (estimate)
-     - sign-off of each level
+     - sign-off of each level and of the ECO'd top
    * - static IR drop, VDD and VSS
      - slice 0.32% and 0.36%, top 0.37% and 0.32% (estimate)
      - sign-off of each level
    * - mutants
-     - slice 30 of 30 and 19 of 20, top 27 of 30 and 17 of 20 caught; each survivor proven
-       equivalent in legal use
-     - sign-off; ``make mutant-proofs``
+     - slice 30 of 30 and 19 of 20, top 27 of 30 and 17 of 20 caught on the patched RTL and bench;
+       each survivor proven equivalent in legal use, on the RTL of both releases
+     - sign-off; ``make mutant-proofs eco-mutant-proofs``
    * - scan
-     - 4 chains of 1,106 or 1,107 flops a slice, 16 top chains of 2,405 flops, each with two
-       lockup latches; 2,405 shift cycles
-     - ``make scan-shift``
+     - 4 chains of 1,106 or 1,107 flops a slice, 16 top chains of 2,405 flops (chain 2: 2,406), each
+       with two lockup latches; 2,406 shift cycles
+     - ``make eco-scan-shift``
    * - DRC and router markers
-     - 0 at both levels
-     - sign-off of each level
+     - 0 at both levels and on the ECO'd top
+     - sign-off of each level and of the ECO'd top
 
 Known limitations
 =================
@@ -213,7 +276,14 @@ Known limitations
 Open items
 ==========
 
-``signoff/pending`` is empty, and the release bars passed at both levels.
+``signoff/pending`` is empty, and the release bars passed at both levels and on the ECO'd top.
+
+* ECO 1 was to route only the nets that its edits touch. The router also moved the wires of eight
+  untouched nets beside the new cells while it cleared ten M2 markers of its first pass (run record
+  "Top: ECO 1"). Their pins are unchanged, and every check passed after it.
+* The clock paths have no transition limit (review row Q13), and the cause of the slice's rise in
+  hold buffers from release 1.0 to 1.1 has not been read (Q12). Neither was in the ECO's scope.
+* Each spine gate's local tree keeps its BUFx12f root (Q14).
 
 Release 1.0
 ===========

@@ -42,3 +42,4 @@ eco1_trial_hold_padding,rce_top_eco1,ECO stage trial: base hold repair as it sta
 eco1_register_name,rce_top_eco1,final + sign-off parasitics FAIL: the new register's unescaped name left its 5 nets without parasitics,0.1172,0.0,0.0109,,0,2818.6,runs/rce_top_eco1.rst
 eco1_chain_behind,rce_top_eco1,final + sign-off slack: new register behind ar_prot[1] on its chain; hold 10.9 ps on the new hop,0.1172,0.0,0.0109,,0,2818.6,runs/rce_top_eco1.rst
 eco1_chain_ahead,rce_top_eco1,final + whole sign-off PASS with --record (register ahead of ar_prot[1]; 13 cells added; 34 nets rerouted; 112.07 mW),0.1172,0.0,0.0112,,0,2818.6,runs/rce_top_eco1.rst
+release_1_2,all three,"make release on a clean clone of 42f08b8 with default threads: SIGNOFF PASS at rce_slice, rce_top and rce_top_eco1 under --release; own checks pass; base DEF and GDS equal to release 1.1",0.1475 slice / 0.1172 top / 0.1172 eco,0.0,0.0116 slice / 0.0112 top / 0.0112 eco,,0,2787.0 slice / 2817.3 top / 2818.6 eco,runs/release_1_2.rst
