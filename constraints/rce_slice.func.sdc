@@ -1,9 +1,18 @@
 # units: ps and fF, as the ASAP7 libraries
 
 # clock
-create_clock -name clk -period 1111 [get_ports clk]
+# The period is set in ps by CLOCK_PERIOD for a speed grade.
+set clock_period [expr {[info exists ::env(CLOCK_PERIOD)] ? $::env(CLOCK_PERIOD) : 1111}]
+create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# clock transition
+# A speed grade sets CLOCK_TRANSITION, the limit in ps on every pin of every clock path, which the tree is
+# built to at the slow corner.
+if {[info exists ::env(CLOCK_TRANSITION)]} {
+  set_max_transition -clock_path $::env(CLOCK_TRANSITION) [get_clocks clk]
+}
 
 # mode
 # Scan enable is held low so that functional capture paths alone are timed.

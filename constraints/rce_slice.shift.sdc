@@ -5,6 +5,11 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# clock transition, as in the function mode
+if {[info exists ::env(CLOCK_TRANSITION)]} {
+  set_max_transition -clock_path $::env(CLOCK_TRANSITION) [get_clocks clk]
+}
+
 # mode
 # Scan enable is held high so that the shift paths through the chains are timed.
 set_case_analysis 1 [get_ports scan_en]

@@ -1,5 +1,8 @@
 # core clock
-create_clock -name clk -period 1111 [get_ports clk]
+# The period is set in ps by CLOCK_PERIOD for a speed grade; every figure below that follows from it is derived
+# here, so one variable moves them all.
+set clock_period [expr {[info exists ::env(CLOCK_PERIOD)] ? $::env(CLOCK_PERIOD) : 1111}]
+create_clock -name clk -period $clock_period [get_ports clk]
 
 # axi clock
 set axi_gate_out [get_pins u_clock_div.u_gate.u_cell/GCLK]
@@ -22,6 +25,13 @@ if {[info exists clk_axi_as_gated_clk] && $clk_axi_as_gated_clk} {
 
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+
+# clock transition
+# A speed grade sets CLOCK_TRANSITION, the limit in ps on every pin of every clock path, which the trees are
+# built to at the slow corner.
+if {[info exists ::env(CLOCK_TRANSITION)]} {
+  set_max_transition -clock_path $::env(CLOCK_TRANSITION) [all_clocks]
+}
 
 # variation
 set_timing_derate -early -cell_delay 0.95
@@ -64,10 +74,12 @@ set axi_inputs [get_ports {axi_awvalid axi_awaddr[*] axi_awprot[*] axi_wvalid ax
 set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid
     axi_rdata[*] axi_rresp[*]}]
 if {$axi_synthesis} {
-  # An AXI budget of 1200 ps against axi_clk leaves 2222 - 1200 = 1022 ps inside the block. Against clk,
-  # which synthesis uses for the AXI registers, the same 1022 ps is a delay of 1111 - 1022 = 89 ps.
-  set_input_delay -clock clk -max 89 $axi_inputs
-  set_output_delay -clock clk -max 89 $axi_outputs
+  # An AXI budget of 1200 ps against axi_clk leaves two periods less 1200 ps inside the block. Against clk,
+  # which synthesis uses for the AXI registers, the same time is a delay of 1200 ps less one period (89 ps
+  # at 1111 ps, 200 ps at 1000 ps).
+  set axi_synthesis_delay [expr {1200 - $clock_period}]
+  set_input_delay -clock clk -max $axi_synthesis_delay $axi_inputs
+  set_output_delay -clock clk -max $axi_synthesis_delay $axi_outputs
 } else {
   set_input_delay -clock axi_clk -max 1200 $axi_inputs
   set_input_delay -clock axi_clk -min 0 $axi_inputs
@@ -76,13 +88,15 @@ if {$axi_synthesis} {
 }
 
 # scan, south
-set_input_delay {*}$core -max 445 [get_ports {scan_en scan_in[*]}]
+# 40% of the period, rounded up to the ps
+set scan_delay [expr {int(ceil(0.4 * $clock_period))}]
+set_input_delay {*}$core -max $scan_delay [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$core -max 445 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max $scan_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # resets, south
 # Both resets are asynchronous and each enters a two-flop synchronizer. The bound keeps the wire to the first
 # stage within one clk period, and the hold check is dropped because the synchronizer absorbs the phase.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_max_delay $clock_period -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

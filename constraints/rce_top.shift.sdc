@@ -13,6 +13,11 @@ create_generated_clock -name axi_clk -source $axi_gate_out -master_clock clk_axi
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# clock transition, as in the function mode
+if {[info exists ::env(CLOCK_TRANSITION)]} {
+  set_max_transition -clock_path $::env(CLOCK_TRANSITION) [all_clocks]
+}
+
 # variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -60,6 +65,7 @@ set_output_delay -clock axi_clk -min 0 $axi_outputs
 # resets, south
 # Both resets are asynchronous and each enters a two-flop synchronizer, which is also a chain member in shift.
 # The bound keeps the wire to the first stage short, and the hold check is dropped because the synchronizer
-# absorbs the phase.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+# absorbs the phase. The bound is the function mode's clock period, set in ps by CLOCK_PERIOD for a speed grade.
+set clock_period [expr {[info exists ::env(CLOCK_PERIOD)] ? $::env(CLOCK_PERIOD) : 1111}]
+set_max_delay $clock_period -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -9,6 +9,7 @@ that rest on it are estimates. The files are generated into the build folder and
 """
 
 import argparse
+import os
 import re
 from pathlib import Path
 
@@ -129,7 +130,8 @@ def write_lef(path, size, port_list, shapes, supplies):
     Path(path).write_text("\n".join(lines))
 
 
-PERIOD_PS = 1111.0
+# the clock period in ps, which a speed grade sets
+PERIOD_PS = float(os.environ.get("CLOCK_PERIOD", "1111"))
 INPUT_BUDGET_PS, INPUT_HOLD_PS = 600.0, 30.0
 OUTPUT_BUDGET_PS = 600.0
 TRANSITION_PS = 20.0

@@ -11,10 +11,12 @@ Sign-off and flat timing read the real view.
 """
 
 import argparse
+import os
 import re
 import sys
 
-PERIOD_PS = 1111.0
+# the clock period in ps, which a speed grade sets
+PERIOD_PS = float(os.environ.get("CLOCK_PERIOD", "1111"))
 SETUP_UNCERTAINTY_PS = 33.0
 HOLD_UNCERTAINTY_PS = 8.0
 INPUTS = re.compile(r"^(hdr_valid|hdr_op\[\d+\]|hdr_data\[\d+\]|cmd_valid|cmd_data\[\d+\]|rst_n)$")
