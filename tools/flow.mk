@@ -12,13 +12,17 @@ export PLATFORM_DIR
 COMMON_TCL := flow/common/libs.tcl flow/common/checks.tcl
 TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) -version; $(EQCHECK) --version
 
+# speed grade settings, empty for the 900 MHz base; given on make's command line, they reach every tool
+# through the environment and enter every stamp
+GRADE_SETTINGS = $(strip $(foreach name,CLOCK_PERIOD CLOCK_TRANSITION CELL_VT SPARE_CELLS,$(if $($(name)),$(name)=$($(name)))))
+
 # content stamps
 # A stage runs again when the checksums of its inputs, this file among them,
 # change, not their dates. The stamp is replaced only when the sums differ, so
 # its date moves only then.
 define stamp
 	@mkdir -p $(@D)
-	@{ $(TOOL_VERSIONS); sha256sum tools/flow.mk $(1); } > $@.new 2>&1
+	@{ $(TOOL_VERSIONS); $(if $(GRADE_SETTINGS),echo $(GRADE_SETTINGS);) sha256sum tools/flow.mk $(1); } > $@.new 2>&1
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -37,7 +41,7 @@ FORCE:
 
 # slice sources and results
 SLICE_BUILD := $(BUILD)/rce_slice
-SLICE_REAL := $(abspath $(shell readlink -f $(BUILD) 2>/dev/null || echo $(BUILD)))/rce_slice
+SLICE_REAL := $(abspath $(shell readlink -f $(BUILD) 2>/dev/null || echo $(BUILD)))/$(notdir $(SLICE_BUILD))
 SLICE_JSON := designs/rce_slice.json
 SLICE_RTL ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(SLICE_JSON)"))["files"] if not f.startswith("rtl/macros/")))')
 SLICE_SDC := constraints/rce_slice.func.sdc

@@ -1,6 +1,6 @@
 # gate-level simulation of the routed netlists in poppy: scan shift and unknowns after reset
-GATESIM_SLICE_NETLIST ?= $(BUILD)/rce_slice/final.v
-GATESIM_TOP_NETLIST ?= $(BUILD)/rce_top/final.v
+GATESIM_SLICE_NETLIST ?= $(SLICE_BUILD)/final.v
+GATESIM_TOP_NETLIST ?= $(TOP_BUILD)/final.v
 GATESIM_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 GATESIM_MACROS := $(sort $(wildcard rtl/macros/*.sv))
 GATESIM_THREADS ?= 4
