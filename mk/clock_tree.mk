@@ -1,12 +1,12 @@
 # clock trees of both routed levels as built, in plain text for comparison between layouts
 CLOCK_TREE_OUT ?= $(BUILD)/clock_tree
 CLOCK_TREE_THREADS ?= 4
-CLOCK_TREE_SLICE_DB ?= $(BUILD)/rce_slice/final.odb
-CLOCK_TREE_SLICE_SPEF ?= $(BUILD)/rce_slice/rce_slice_slow.spef
-CLOCK_TREE_SLICE_LEF ?= $(BUILD)/rce_slice/rce_slice.lef
-CLOCK_TREE_SLICE_LIB ?= $(BUILD)/rce_slice/rce_slice_slow.lib
-CLOCK_TREE_TOP_DB ?= $(BUILD)/rce_top/final.odb
-CLOCK_TREE_TOP_SPEF ?= $(BUILD)/rce_top/rce_top_slow.spef
+CLOCK_TREE_SLICE_DB ?= $(SLICE_BUILD)/final.odb
+CLOCK_TREE_SLICE_SPEF ?= $(SLICE_BUILD)/rce_slice_slow.spef
+CLOCK_TREE_SLICE_LEF ?= $(SLICE_BUILD)/rce_slice.lef
+CLOCK_TREE_SLICE_LIB ?= $(SLICE_BUILD)/rce_slice_slow.lib
+CLOCK_TREE_TOP_DB ?= $(TOP_BUILD)/final.odb
+CLOCK_TREE_TOP_SPEF ?= $(TOP_BUILD)/rce_top_slow.spef
 
 # $(1): level, $(2): database, $(3): parasitics, $(4): clocks, $(5): further settings
 clock_tree_level = rm -f $(CLOCK_TREE_OUT)/$(1).txt; \

@@ -26,7 +26,7 @@ eco-clock-check:
 
 eco-check-floorplan:
 	python3 scripts/check_floorplan.py --level rce_top --stage final --def $(ECO_BUILD)/final.def \
-	  --slice-def $(BUILD)/rce_slice/final.def $(FLOORPLAN_LEFS) --lef $(FLOORPLAN_SLICE_LEF) \
+	  --slice-def $(SLICE_BUILD)/final.def $(FLOORPLAN_LEFS) --lef $(FLOORPLAN_SLICE_LEF) \
 	  --settings 'flow/rce_top/*.tcl' --settings 'flow/rce_top_eco1/*.tcl'
 
 eco-level-shares:

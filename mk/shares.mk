@@ -4,11 +4,11 @@ SHARES_DIR := $(BUILD)/shares
 SHARES_JOBS ?= 2
 SHARES_LEFS = --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lef '$(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef' \
   --lef '$(PLATFORM_DIR)/lef/fakeregfile_*.lef'
-SHARES_SLICE_DEF ?= $(BUILD)/rce_slice/final.def
-SHARES_SLICE_NETLIST ?= $(BUILD)/rce_slice/final.v
-SHARES_TOP_DEF ?= $(BUILD)/rce_top/final.def
-SHARES_TOP_NETLIST ?= $(BUILD)/rce_top/final.v
-SHARES_SLICE_LEF ?= $(or $(wildcard $(BUILD)/rce_slice/rce_slice.lef),$(BUILD)/rce_top/slice_stub/rce_slice.lef)
+SHARES_SLICE_DEF ?= $(SLICE_BUILD)/final.def
+SHARES_SLICE_NETLIST ?= $(SLICE_BUILD)/final.v
+SHARES_TOP_DEF ?= $(TOP_BUILD)/final.def
+SHARES_TOP_NETLIST ?= $(TOP_BUILD)/final.v
+SHARES_SLICE_LEF ?= $(or $(wildcard $(SLICE_BUILD)/rce_slice.lef),$(TOP_BUILD)/slice_stub/rce_slice.lef)
 
 # both levels always run; either one's miss fails the target
 level-shares:

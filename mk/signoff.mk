@@ -1,10 +1,10 @@
 # whole sign-off: both levels rebuilt to GDS, the sign-off command on each, then the project's own checks
 FLAT_OUT := $(BUILD)/flat
-FLAT_TOP_NETLIST ?= $(BUILD)/rce_top/final.v
-FLAT_TOP_SPEF ?= $(BUILD)/rce_top/final.spef
-FLAT_SLICE_NETLIST ?= $(BUILD)/rce_slice/final.v
+FLAT_TOP_NETLIST ?= $(TOP_BUILD)/final.v
+FLAT_TOP_SPEF ?= $(TOP_BUILD)/final.spef
+FLAT_SLICE_NETLIST ?= $(SLICE_BUILD)/final.v
 # CORNER in a path stands for slow, typical or fast
-FLAT_SLICE_SPEF ?= $(BUILD)/rce_slice/rce_slice_CORNER.spef
+FLAT_SLICE_SPEF ?= $(SLICE_BUILD)/rce_slice_CORNER.spef
 FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
   SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(FLAT_SLICE_SPEF)
 SLICE_SIGNOFF_TARGETS ?= slice-gds slice-views
