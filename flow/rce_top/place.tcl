@@ -20,6 +20,22 @@ foreach blockage [$block getBlockages] {
 # The spine band is the only open area, so the density is that of the band alone.
 set density 0.50
 global_placement -density $density
+
+# spare clusters, when SPARE_CELLS is set, spread along the spine band in two staggered rows, clear of the
+# channels and the slices
+set spares {}
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)} {
+    source flow/common/spares.tcl
+    set clusters 12
+    set points {}
+    for {set index 0} {$index < $clusters} {incr index} {
+        set x [expr {$edge_x + ($index + 0.5) * ($die_width - 2 * $edge_x) / $clusters}]
+        set y [expr {$spine_bottom + ($index % 2 ? 2.0 : 1.0) * $spine_height / 3}]
+        lappend points [list [format c%02d $index] $x $y]
+    }
+    set spares [insert_spares $points]
+    puts "spares: [protect_spares] gates and ties, [expr {2 * $clusters}] flops, in $clusters clusters"
+}
 source flow/rce_top/stitch.tcl
 
 # a buffer at every port that switches
@@ -29,6 +45,9 @@ buffer_ports
 global_placement -timing_driven -density $density -skip_initial_place
 estimate_parasitics -placement
 repair_design
+if {[llength $spares]} {
+    restore_spares $spares
+}
 detailed_placement
 foreach blockage $closed {
     odb::dbBlockage_destroy $blockage
