@@ -82,6 +82,11 @@ set row_height [microns [$tree_master getHeight]]
 tree_buffer $port_x [expr {$port_y + 4.0 + $row_height}] $clock_net $trunk
 route_on_layers M7 [get_nets clk_htree_trunk]
 
+# With a clock transition limit (the speed grade's), each 125 um leg from the centre gets a repeater at its
+# middle and each column a buffer of its own, because a single centre buffer and a quarter buffer driving
+# both columns leave up to 81 ps at their far inputs, over the 70 ps limit.
+set clock_transition [info exists ::env(CLOCK_TRANSITION)]
+
 # centre to the quarter points on M6
 set half [tree_net clk_htree_half]
 tree_buffer $centre_x $spine_y $trunk $half
@@ -90,10 +95,25 @@ route_on_layers M6 [get_nets clk_htree_half]
 # quarter points to the column centres on M6
 set column_nets {}
 foreach quarter $quarters index {0 1} {
+    set input $half
+    if {$clock_transition} {
+        set input [tree_net clk_htree_leg_$index]
+        tree_buffer [expr {($centre_x + $quarter) / 2}] $spine_y $half $input
+        route_on_layers M6 [get_nets clk_htree_leg_$index]
+    }
     set net [tree_net clk_htree_quarter_$index]
-    tree_buffer $quarter $spine_y $half $net
+    tree_buffer $quarter $spine_y $input $net
     route_on_layers M6 [get_nets clk_htree_quarter_$index]
-    lappend column_nets $net $net
+    if {$clock_transition} {
+        foreach column [lrange $columns [expr {2 * $index}] [expr {2 * $index + 1}]] side {0 1} {
+            set column_net [tree_net clk_htree_column_[expr {2 * $index + $side}]]
+            tree_buffer $column [expr {$spine_y + 2 * $row_height}] $net $column_net
+            route_on_layers M6 [get_nets [$column_net getName]]
+            lappend column_nets $column_net
+        }
+    } else {
+        lappend column_nets $net $net
+    }
 }
 
 # column centres: M7 legs to the two slices
@@ -138,6 +158,15 @@ $divider_clock connect $divider_net
 set sinks [lmap term $sinks { if {$term eq $divider_clock} continue; set term }]
 
 set forwarded [[$divider findITerm GCLK] getNet]
+
+# The port buffer that placement gave axi_clk drives the wire over the column-0 south slice to the pin, 113 ps
+# at the pin from a BUFx3. With a clock transition limit it is sized up and routed on M7.
+set port_net [[$block findBTerm axi_clk] getNet]
+set port_driver [$port_net getFirstOutput]
+if {$clock_transition && $port_driver ne "NULL" && [$port_driver getInst] ne $divider} {
+    [$port_driver getInst] swapMaster [$db findMaster BUFx16f_ASAP7_75t_R]
+    route_on_layers M7 [get_nets [$port_net getName]]
+}
 if {[llength [$forwarded getBTerms]]} {
     set gated [tree_net clk_axi_root]
     foreach term [$forwarded getITerms] {
