@@ -1,8 +1,14 @@
 # ECO 1 on the routed top: the patched sources are a copy in the build folder, made from the frozen ones
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
+# every file copied, less the model's byte code
+ECO_COPIED = $(shell find rtl tb model -type f -not -path '*/__pycache__/*' | LC_ALL=C sort)
+
+$(ECO_BUILD)/source.sum: FORCE
+	$(call content_stamp,mk/eco.mk $(ECO_PATCHES) $(ECO_COPIED))
+
 # a patch that does not apply in full stops the target
-$(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv model/*.py) mk/eco.mk
+$(ECO_SRC)/applied: $(ECO_BUILD)/source.sum
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb model $(ECO_SRC)/

@@ -4,9 +4,15 @@ MACRO_NAMES := fakeregfile_128x64 fakeregfile_32x46 fakeregfile_64x64
 
 macro-views: $(foreach name,$(MACRO_NAMES),$(MACRO_VIEWS)/$(name).lib)
 
-$(MACRO_VIEWS)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/macro_power_views.py
-	@mkdir -p $(MACRO_VIEWS)
-	python3 scripts/macro_power_views.py $< $@
+# The views are the same at every speed grade and every grade's build shares them, so the grade stays out of
+# their stamps; otherwise builds of two grades would rewrite each other's views.
+MACRO_STAMPS := $(foreach name,$(MACRO_NAMES),$(MACRO_VIEWS)/$(name).sum)
+$(MACRO_STAMPS): GRADE_SETTINGS :=
+$(MACRO_STAMPS): $(MACRO_VIEWS)/%.sum: FORCE
+	$(call content_stamp,mk/macros.mk $(PLATFORM_DIR)/lib/NLDM/$*.lib scripts/macro_power_views.py)
+
+$(foreach name,$(MACRO_NAMES),$(MACRO_VIEWS)/$(name).lib): $(MACRO_VIEWS)/%.lib: $(MACRO_VIEWS)/%.sum
+	python3 scripts/macro_power_views.py $(PLATFORM_DIR)/lib/NLDM/$*.lib $@
 
 # the generator must refuse a view that has no power data to remove
 macro-views-selftest: $(MACRO_VIEWS)/fakeregfile_32x46.lib
