@@ -35,10 +35,11 @@ set_load 5.0 [all_outputs]
 # port budgets, counted from the mean clock arrival at the slice registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set input_max 465
-set input_min 0
-set output_max 710
-set output_min -35
+# Each clock period has its own budgets, drawn from flat timing at that period.
+lassign [dict get {
+  1111 {465 0 710 -35}
+  1000 {490 10 650 -20}
+} $clock_period] input_max input_min output_max output_min
 
 # header interface
 set header_inputs [get_ports {hdr_valid hdr_op[*] hdr_data[*]}]

@@ -24,17 +24,17 @@ slice-budgets-measure:
 # the check must fail on an input budget cut below the measured figures, and on constraints without a budget
 slice-budgets-selftest:
 	@mkdir -p $(BUDGET_OUT)/selftest
-	sed 's/^set input_max .*/set input_max 100/' $(BUDGET_SDC) > $(BUDGET_OUT)/selftest/cut.sdc
-	sed '/^set output_min /d' $(BUDGET_SDC) > $(BUDGET_OUT)/selftest/missing.sdc
+	sed '/ input_max input_min output_max output_min$$/a set input_max 100' $(BUDGET_SDC) > $(BUDGET_OUT)/selftest/cut.sdc
+	sed 's/ input_max input_min output_max output_min$$/ input_max input_min output_max/' $(BUDGET_SDC) > $(BUDGET_OUT)/selftest/missing.sdc
 	@grep -q "^set input_max 100$$" $(BUDGET_OUT)/selftest/cut.sdc
-	@! grep -q "^set output_min" $(BUDGET_OUT)/selftest/missing.sdc
+	@! grep -q " output_min$$" $(BUDGET_OUT)/selftest/missing.sdc
 	@if $(MAKE) --no-print-directory slice-budgets-cut; then \
 	  echo "slice_budgets.tcl passed an input budget of 100 ps"; exit 1; fi
 	@grep -q "^MISS  func slow header_inputs setup .* beyond input_max 100$$" $(BUDGET_OUT)/selftest/slice_budgets_func_slow.log
 	@grep -q "^FAIL func slow: .* slice budgets exceeded" $(BUDGET_OUT)/selftest/slice_budgets_func_slow.log
 	@if $(MAKE) --no-print-directory slice-budgets-missing; then \
 	  echo "slice_budgets.tcl passed constraints without output_min"; exit 1; fi
-	@grep -q "^FAIL func fast: .* sets no output_min$$" $(BUDGET_OUT)/selftest/slice_budgets_func_fast.log
+	@grep -q "^FAIL func fast: .*output_min" $(BUDGET_OUT)/selftest/slice_budgets_func_fast.log
 	@echo "slice_budgets.tcl fails the cut input budget and the missing output budget"
 
 slice-budgets-cut:

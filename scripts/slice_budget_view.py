@@ -13,6 +13,7 @@ Sign-off and flat timing read the real view.
 import argparse
 import os
 import re
+import subprocess
 import sys
 
 # the clock period in ps, which a speed grade sets
@@ -23,13 +24,19 @@ INPUTS = re.compile(r"^(hdr_valid|hdr_op\[\d+\]|hdr_data\[\d+\]|cmd_valid|cmd_da
 OUTPUTS = re.compile(r"^(res_valid|res_data\[\d+\]|cmd_credit\[\d+\]|ret_drop|ready)$")
 
 
-def budgets(sdc):
+def budgets(sdc_path):
+    """The budgets as the slice constraints set them at the current clock period."""
+    names = ("input_max", "input_min", "output_max", "output_min")
+    result = subprocess.run(["tclsh", "scripts/sdc_values.tcl", sdc_path, *names],
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(f"the slice constraints could not be read: {result.stderr.strip()}")
     found = {}
-    for name in ("input_max", "input_min", "output_max", "output_min"):
-        match = re.search(rf"^set {name} (-?[0-9.]+)\s*$", sdc, re.M)
-        if not match:
-            sys.exit(f"the slice constraints set no {name}")
-        found[name] = float(match.group(1))
+    for line in result.stdout.splitlines():
+        name, value = line.split()
+        found[name] = float(value)
+    if set(found) != set(names):
+        sys.exit(f"the slice constraints set only {sorted(found)}")
     return found
 
 
@@ -64,8 +71,7 @@ def main():
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
-    with open(args.sdc) as handle:
-        budget = budgets(handle.read())
+    budget = budgets(args.sdc)
     with open(args.clock_report) as handle:
         report = handle.read()
     mean = mean_arrival(report, "ss" if args.corner == "slow" else "ff")

@@ -98,28 +98,16 @@ if {![file readable $slice_sdc]} {
     puts "FAIL $mode $corner: $slice_sdc is missing"
     exit 1
 }
-set channel [open $slice_sdc]
-set constraints [read $channel]
-close $channel
-set budgets {}
-set slice_period ""
-foreach line [split $constraints "\n"] {
-    if {[regexp {^\s*set\s+(input_max|input_min|output_max|output_min)\s+(\S+)\s*$} $line -> name value]} {
-        if {![string is double -strict $value] || [dict exists $budgets $name]} {
-            puts "FAIL $mode $corner: unread budget line in $slice_sdc: $line"
-            exit 1
-        }
-        dict set budgets $name $value
-    } elseif {[regexp {^\s*set\s+(input|output)_(max|min)\M} $line]} {
-        puts "FAIL $mode $corner: unread budget line in $slice_sdc: $line"
-        exit 1
-    } elseif {[regexp {^\s*create_clock\M.*-period\s+(\S+)} $line -> value]} {
-        set slice_period $value
-    }
+source scripts/sdc_values.tcl
+if {[catch {sdc_values $slice_sdc {clock_period input_max input_min output_max output_min}} values]} {
+    puts "FAIL $mode $corner: $values"
+    exit 1
 }
-foreach name {input_max input_min output_max output_min} {
-    if {![dict exists $budgets $name]} {
-        puts "FAIL $mode $corner: $slice_sdc sets no $name"
+set slice_period [dict get $values clock_period]
+set budgets [dict remove $values clock_period]
+dict for {name value} $budgets {
+    if {![string is double -strict $value]} {
+        puts "FAIL $mode $corner: $slice_sdc sets $name to '$value', not a number"
         exit 1
     }
 }
