@@ -2,13 +2,23 @@
 # The top is made by a second make, which finds the routed slice's views and reads them rather than stand-ins.
 HANDOFF := $(BUILD)/handoff
 
+# spare lists of both levels (slice folder, top folder, list folder), each from the level's final layout; a level
+# without spares gets none
+handoff_spares = python3 scripts/check_floorplan.py --level rce_slice --def $(1)/final.def $(FLOORPLAN_LEFS) \
+    --lef '$(PLATFORM_DIR)/lef/fakeregfile_*.lef' --spare-list $(3)/rce_slice_spares.tsv && \
+  python3 scripts/check_floorplan.py --level rce_top --def $(2)/final.def $(FLOORPLAN_LEFS) --lef $(1)/rce_slice.lef \
+    --spare-list $(3)/rce_top_spares.tsv
+
 handoff:
 	$(MAKE) --no-print-directory slice-gds slice-views
 	$(MAKE) --no-print-directory top-gds top-views
 	@mkdir -p $(HANDOFF)
-	python3 scripts/handoff_manifest.py --build $(BUILD) --output $(HANDOFF)/manifest.tsv
+	$(call handoff_spares,$(SLICE_BUILD),$(TOP_BUILD),$(HANDOFF))
+	python3 scripts/handoff_manifest.py --build $(BUILD) --slice-folder $(SLICE_BUILD) --top-folder $(TOP_BUILD) \
+	  --output $(HANDOFF)/manifest.tsv
 
-# the manifest must refuse a set with a missing file and an empty one
+# the manifest must refuse a set with a missing file, an empty one, and a level with spares whose list is
+# missing or stale
 HANDOFF_SELFTEST := $(HANDOFF)/selftest
 
 handoff-selftest:
@@ -17,12 +27,26 @@ handoff-selftest:
 	  | while read path; do mkdir -p $$(dirname $$path) && echo stand-in > $$path; done
 	@rm $(HANDOFF_SELFTEST)/build/rce_top/final.gds
 	@: > $(HANDOFF_SELFTEST)/build/rce_slice/rce_slice_fast.spef
+	@printf 'COMPONENTS 2 ;\n- spare_c00_inv_0 INVx2_ASAP7_75t_R + PLACED ( 0 0 ) N ;\n- spare_c00_tie_0 TIELOx1_ASAP7_75t_R + PLACED ( 0 0 ) N ;\nEND COMPONENTS\n' \
+	  > $(HANDOFF_SELFTEST)/build/rce_top/final.def
 	@if python3 scripts/handoff_manifest.py --build $(HANDOFF_SELFTEST)/build --output $(HANDOFF_SELFTEST)/manifest.tsv \
 	    > $(HANDOFF_SELFTEST)/log 2>&1; then echo "handoff_manifest.py passed an incomplete set"; exit 1; fi
 	@grep -qx "missing: $(HANDOFF_SELFTEST)/build/rce_top/final.gds" $(HANDOFF_SELFTEST)/log
 	@grep -qx "empty: $(HANDOFF_SELFTEST)/build/rce_slice/rce_slice_fast.spef" $(HANDOFF_SELFTEST)/log
+	@grep -qx "missing: $(HANDOFF_SELFTEST)/rce_top_spares.tsv" $(HANDOFF_SELFTEST)/log
+	@if grep -q "rce_slice_spares" $(HANDOFF_SELFTEST)/log; then echo "handoff_manifest.py asked for a spare list of a slice without spares"; exit 1; fi
 	@test ! -e $(HANDOFF_SELFTEST)/manifest.tsv
-	@echo "handoff_manifest.py refuses a set with a missing and an empty file"
+	@echo "handoff_manifest.py refuses a set with a missing file, an empty file and a level with spares but no spare list"
+	@echo stand-in > $(HANDOFF_SELFTEST)/build/rce_top/final.gds
+	@echo stand-in > $(HANDOFF_SELFTEST)/build/rce_slice/rce_slice_fast.spef
+	@printf 'name\tcell\nspare_c00_inv_0\tINVx2_ASAP7_75t_R\n' > $(HANDOFF_SELFTEST)/rce_top_spares.tsv
+	@if python3 scripts/handoff_manifest.py --build $(HANDOFF_SELFTEST)/build --output $(HANDOFF_SELFTEST)/manifest.tsv \
+	    > $(HANDOFF_SELFTEST)/log 2>&1; then echo "handoff_manifest.py passed a stale spare list"; exit 1; fi
+	@grep -q "^stale: $(HANDOFF_SELFTEST)/rce_top_spares.tsv does not list the 2 spares" $(HANDOFF_SELFTEST)/log
+	@printf 'spare_c00_tie_0\tTIELOx1_ASAP7_75t_R\n' >> $(HANDOFF_SELFTEST)/rce_top_spares.tsv
+	@python3 scripts/handoff_manifest.py --build $(HANDOFF_SELFTEST)/build --output $(HANDOFF_SELFTEST)/manifest.tsv > $(HANDOFF_SELFTEST)/log
+	@awk -F '\t' '$$1 == "rce_top" && $$2 == "spares" { found = 1 } END { exit !found }' $(HANDOFF_SELFTEST)/manifest.tsv
+	@echo "handoff_manifest.py refuses a stale spare list and lists a current one"
 
 # GDS written twice from the same layout must match byte for byte
 # The second write waits a second, so that a time stamp left in the file would differ.

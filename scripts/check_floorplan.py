@@ -3,8 +3,8 @@
 
 The checks are those of the plan that sign-off does not make: utilization of the slice core, keep-outs around
 macros and in the top's channels, the edge and stretch of every pin group, macro orientation, the number, path
-and balance of the scan chains, and the routing layers that the flow sets. Any miss is printed and the exit code
-is 1.
+and balance of the scan chains, the routing layers that the flow sets, and the regions, share, mix and chains
+of the spare cells. Any miss is printed and the exit code is 1.
 """
 
 import argparse
@@ -28,6 +28,12 @@ SIDE_TOLERANCE = 0.5
 CHAIN_SPREAD = 1.0
 # spine flops that the selftest's layout moves from one chain to the next
 UNBALANCE_FLOPS = 60
+
+# spare clusters for metal-only changes: the cell of each kind, and the spares' share of the level's cells
+SPARE_KINDS = {"nand2": "NAND2x1", "nor2": "NOR2x1", "ao21": "AO21x1", "oa21": "OA21x2", "inv": "INVx2", "buf": "BUFx2",
+               "mux": "AO22x1", "flop": "SDFHx1", "tie": "TIELOx1"}
+SPARE_NAME = re.compile(rf"^spare_(\w+?)_({'|'.join(SPARE_KINDS)})_(\d+)$")
+SPARE_SHARE = (1.0, 2.0)
 
 LEVELS = {
     "rce_slice": {"chains": 4, "layers": ("M2", "M6"), "settings": ["flow/rce_slice/*.tcl", "flow/common/*.tcl"]},
@@ -163,6 +169,7 @@ class Findings:
     def __init__(self):
         self.misses = []
         self.passes = []
+        self.notes = []
 
     def check(self, ok, passed, missed):
         if ok and passed:
@@ -445,6 +452,262 @@ def check_top(findings, layout):
     return placed
 
 
+def is_spare(name):
+    return name.replace("\\", "").startswith("spare_")
+
+
+def centre(box):
+    return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
+def inside(box, outer):
+    return (box[0] >= outer[0] - EPSILON and box[1] >= outer[1] - EPSILON and
+            box[2] <= outer[2] + EPSILON and box[3] <= outer[3] + EPSILON)
+
+
+class SpareMap:
+    """The area a level's spares must stand in, the regions it is cut into, and the places they must keep out of.
+
+    The slice's spares stand over the logic above the peer banks, and its regions are the core's quadrants. The
+    top's stand in the spine band, cut into the four column spans at the channels' centres, with the west and east
+    ends as regions that may stay empty.
+    """
+
+    def __init__(self, layout, level):
+        self.regions = []
+        self.forbidden = []
+        if level == "rce_slice":
+            x0, y0, x1, y1 = layout.core
+            middle_x, middle_y = (x0 + x1) / 2, (y0 + y1) / 2
+            self.regions = [("SW", (x0, y0, middle_x, middle_y), True, "the SW quadrant"),
+                            ("SE", (middle_x, y0, x1, middle_y), True, "the SE quadrant"),
+                            ("NW", (x0, middle_y, middle_x, y1), True, "the NW quadrant"),
+                            ("NE", (middle_x, middle_y, x1, y1), True, "the NE quadrant")]
+            peers = [part["box"] for part in layout.macros().values() if part["master"] == "fakeregfile_128x64"]
+            if not peers:
+                raise ValueError("the slice holds no peer bank")
+            floor = max(box[3] for box in peers)
+            self.allowed = (x0, floor, x1, y1)
+            self.allowed_label = f"the logic above the peer banks ({floor:.2f} to {y1:.2f} um)"
+            self.forbidden = [("on the peer bank row", (x0, y0, x1, floor))]
+            self.peers = sorted(peers)
+            return
+
+        slices = sorted((part["box"] for part in layout.macros().values() if part["master"] == "rce_slice"), key=lambda box: box[1])
+        if len(slices) != 8:
+            raise ValueError(f"the top holds {len(slices)} slices, not eight")
+        south, north = sorted(slices[:4]), sorted(slices[4:])
+        x0, _, x1, _ = layout.die
+        band = (x0, max(box[3] for box in south), x1, min(box[1] for box in north))
+        if band[3] <= band[1]:
+            raise ValueError("the slice rows leave no spine band between them")
+        cuts = [south[0][0]] + [(left[2] + right[0]) / 2 for left, right in zip(south, south[1:])] + [south[-1][2]]
+        self.regions = [("west end", (x0, band[1], cuts[0], band[3]), False, "the west end of the spine band")]
+        self.regions += [(f"column {index}", (cuts[index], band[1], cuts[index + 1], band[3]), True,
+                          f"column {index} of the spine band") for index in range(4)]
+        self.regions.append(("east end", (cuts[-1], band[1], x1, band[3]), False, "the east end of the spine band"))
+        self.allowed = band
+        self.allowed_label = f"the spine band ({band[1]:.2f} to {band[3]:.2f} um)"
+        self.forbidden = [("in a channel", (left[2], left[1], right[0], left[3])) for row in (south, north)
+                          for left, right in zip(row, row[1:])]
+        self.forbidden += [("over a slice", box) for box in south + north]
+
+    def names(self):
+        return [name for name, _, _, _ in self.regions]
+
+    def region_of(self, point):
+        for name, box, _, _ in self.regions:
+            if box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]:
+                return name
+        return None
+
+    def place(self, box):
+        """The region of a spare, or else why it is out of place."""
+        if inside(box, self.allowed):
+            region = self.region_of(centre(box))
+            if region:
+                return region, None
+        for label, zone in self.forbidden:
+            if overlap(box, zone):
+                return None, label
+        return None, f"outside {self.allowed_label}"
+
+
+def check_spares(findings, layout, level, required, members, traced):
+    spares = {name: part for name, part in layout.cells().items() if is_spare(name)}
+    if not spares:
+        findings.check(not required, "spares: none in this layout, and none are required",
+                       "spares: none in this layout, though --spares requires them")
+        return
+    try:
+        spare_map = SpareMap(layout, level)
+    except ValueError as error:
+        findings.check(False, "", f"spares: the spare regions can't be drawn, as {error}")
+        return
+
+    # regions, and spares out of place
+    counts = {name: 0 for name, _, _, _ in spare_map.regions}
+    misplaced = {}
+    for name, part in sorted(spares.items()):
+        region, fault = spare_map.place(part["box"])
+        if region:
+            counts[region] += 1
+        else:
+            misplaced.setdefault(fault, []).append(f"{name} at ({part['box'][0]:.2f}, {part['box'][1]:.2f})")
+    spread = ", ".join(f"{name} {counts[name]}" for name, _, needed, _ in spare_map.regions if needed or counts[name])
+    empty = [label for name, _, needed, label in spare_map.regions if needed and not counts[name]]
+    for label in empty:
+        findings.check(False, "", f"spares: {label} holds no spare ({spread})")
+    clusters = {}
+    for name in spares:
+        found = SPARE_NAME.match(name)
+        clusters.setdefault(found[1] if found else None, {}).setdefault(found[2] if found else None, []).append(name)
+    named = {cluster: kinds for cluster, kinds in clusters.items() if cluster is not None}
+    if not empty:
+        findings.check(True, f"spares: {len(spares)} cells in {len(named)} clusters, by region {spread}", "")
+    for fault, names in misplaced.items():
+        findings.check(False, "", f"spare-place: {len(names)} of {len(spares)} spares {fault}, such as {', '.join(names[:4])}")
+    if not misplaced:
+        findings.check(True, f"spare-place: every spare lies in {spare_map.allowed_label}", "")
+
+    cells = [part for part in layout.cells().values() if not PHYSICAL.match(part["master"])]
+    share = 100.0 * len(spares) / len(cells)
+    low, high = SPARE_SHARE
+    figure = f"spare-share: {len(spares)} spares are {share:.2f}% of {len(cells)} cells (taps, fill and decap left out)"
+    findings.check(low <= share <= high, f"{figure}, within {low:.0f} to {high:.0f}%", f"{figure}, outside {low:.0f} to {high:.0f}%")
+
+    # every cluster holds the whole mix
+    faults = []
+    if None in clusters:
+        unnamed = sorted(clusters[None][None])
+        faults.append(f"{len(unnamed)} spare cells are not named spare_<cluster>_<kind>_<n>, such as {', '.join(unnamed[:4])}")
+    wrong = [f"{name} is a {spares[name]['master']}" for kinds in named.values() for kind, names in kinds.items()
+             for name in names if spares[name]["master"].split("_ASAP7")[0] != SPARE_KINDS[kind]]
+    if wrong:
+        faults.append(f"{len(wrong)} spares are not of their kind's cell, such as {', '.join(wrong[:4])}")
+    lacking = [f"{cluster} lacks {', '.join(kind for kind in SPARE_KINDS if kind not in kinds)}"
+               for cluster, kinds in sorted(named.items()) if set(kinds) != set(SPARE_KINDS)]
+    if lacking:
+        faults.append(f"{len(lacking)} of {len(named)} clusters without the whole mix: {'; '.join(lacking)}")
+    for fault in faults:
+        findings.check(False, "", f"spare-mix: {fault}")
+    if not faults:
+        findings.check(True, f"spare-mix: each of the {len(named)} clusters holds every kind ({', '.join(SPARE_KINDS)})", "")
+    for cluster, kinds in sorted(named.items()):
+        points = [centre(spares[name]["box"]) for names in kinds.values() for name in names]
+        middle = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        mix = ", ".join(f"{kind} {len(kinds[kind])}" for kind in SPARE_KINDS if kind in kinds)
+        findings.notes.append(f"spare cluster {cluster} in {spare_map.region_of(middle) or 'no region'}: {mix}")
+
+    # spare flops on the scan chains
+    flops = sorted(name for name, part in spares.items() if part["master"].startswith("SDF"))
+    chain_of = {component: chain for chain, steps in members.items() for kind, component in steps if kind == "flop"}
+    if not traced:
+        findings.check(False, "", f"spare-chains: not every chain traced, so the {len(flops)} spare flops can't be found on them")
+        return
+    off = [name for name in flops if name not in chain_of]
+    used = sorted({chain_of[name] for name in flops if name in chain_of})
+    findings.check(not off, f"spare-chains: {len(flops)} spare flops on {len(used)} of the {len(members)} chains, counted in their lengths",
+                   f"spare-chains: {len(off)} of {len(flops)} spare flops on no chain, such as {', '.join(off[:4])}")
+
+
+def write_spare_list(layout, level, path):
+    spares = {name: part for name, part in layout.cells().items() if is_spare(name)}
+    if not spares:
+        Path(path).unlink(missing_ok=True)
+        print(f"{level}: the layout holds no spare, so no spare list is written")
+        return
+    try:
+        spare_map = SpareMap(layout, level)
+    except ValueError as error:
+        raise SystemExit(f"the spare regions can't be drawn, as {error}")
+    lines = ["\t".join(("name", "cell", "x_um", "y_um", "orientation", "region"))]
+    for name, part in sorted(spares.items()):
+        region, fault = spare_map.place(part["box"])
+        lines.append("\t".join((name.replace("\\", ""), part["master"], f"{part['box'][0]:.3f}", f"{part['box'][1]:.3f}",
+                                ORIENTATIONS[part["orient"]], region or fault)))
+    Path(path).write_text("\n".join(lines) + "\n")
+    print(f"{path}: {len(spares)} spares of {level}")
+
+
+def spoil_spares(layout, level, def_path, output, region):
+    """A copy of a layout whose spares the spare checks must fail.
+
+    Every spare of one region is removed, and one spare inverter is moved out of place: into the first channel at
+    the top, between two peer banks in the slice. One more cluster loses its multiplexer and one of its flops leaves
+    its chain. A flop is taken off its chain by joining its scan input's net to the loads of its output, so that the
+    chain still traces. Wiring is left as it was.
+    """
+    spare_map = SpareMap(layout, level)
+    spares = {name: SPARE_NAME.match(name) for name in layout.cells() if is_spare(name)}
+    if not all(spares.values()):
+        raise SystemExit("some spares are not named spare_<cluster>_<kind>_<n>")
+    if region not in spare_map.names():
+        raise SystemExit(f"{level} has no region {region}; its regions are {', '.join(spare_map.names())}")
+    removed = {name for name in spares if spare_map.place(layout.components[name]["box"])[0] == region}
+    if not removed:
+        raise SystemExit(f"no spare lies in {region}")
+    region_count = len(removed)
+    kept = sorted({found[1] for found in spares.values()} - {spares[name][1] for name in removed})
+    if len(kept) < 2:
+        raise SystemExit(f"fewer than two clusters lie outside {region}")
+    moved = min(name for name, found in spares.items() if found[1] == kept[0] and found[2] == "inv")
+    removed |= {name for name, found in spares.items() if found[1] == kept[-1] and found[2] == "mux"}
+    unchained = min(name for name, found in spares.items() if found[1] == kept[-1] and found[2] == "flop")
+
+    width, height = layout.masters[layout.components[moved]["master"]]["size"]
+    if level == "rce_top":
+        zone = next(box for label, box in spare_map.forbidden if label == "in a channel")
+    else:
+        gaps = [(right[0] - left[2], (left[2], left[1], right[0], left[3])) for left, right in zip(spare_map.peers, spare_map.peers[1:])]
+        zone = max(gaps)[1]
+    x, y = centre(zone)
+    target = (round((x - width / 2) * layout.scale), round((y - height / 2) * layout.scale))
+
+    text = Path(def_path).read_text()
+    section = re.search(r"^NETS\s+\d+\s*;(.*?)^END\s+NETS", text, re.M | re.S)
+    entries = section[1].split(";")
+    nets = {}
+    for index, entry in enumerate(entries):
+        found = re.match(r"(\s*-\s+\S+)([^+]*)(.*)$", entry, re.S)
+        if found:
+            nets[index] = [found[1], re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", found[2]), found[3]]
+    net_of = {(component, pin): index for index, (_, connections, _) in nets.items() for component, pin in connections}
+
+    # flops that go or leave their chain: the scan input's net takes over the output's loads
+    changed = set()
+    for flop in sorted(name for name in removed if spares[name][2] == "flop") + [unchained]:
+        scan_net, out_net = net_of[flop, "SI"], net_of[flop, "QN"]
+        loads = [connection for connection in nets[out_net][1] if connection != (flop, "QN")]
+        nets[scan_net][1] = [connection for connection in nets[scan_net][1] if connection != (flop, "SI")] + loads
+        nets[out_net][1] = [(flop, "QN")]
+        for connection in loads:
+            net_of[connection] = scan_net
+        changed |= {scan_net, out_net}
+    for index in {index for (component, _), index in net_of.items() if component in removed}:
+        nets[index][1] = [connection for connection in nets[index][1] if connection[0] not in removed]
+        changed.add(index)
+    for index in changed:
+        head, connections, tail = nets[index]
+        entries[index] = f"{head} {' '.join(f'( {component} {pin} )' for component, pin in connections)} {tail}"
+    text = text[:section.start(1)] + ";".join(entries) + text[section.end(1):]
+
+    section = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END\s+COMPONENTS", text, re.M | re.S)
+    kept_entries = []
+    for entry in section[2].split(";"):
+        name = re.match(r"\s*-\s+(\S+)", entry)
+        if name and name[1] in removed:
+            continue
+        if name and name[1] == moved:
+            entry = re.sub(r"\+\s+(PLACED|FIXED)\s+\(\s*-?\d+\s+-?\d+\s*\)\s+\S+", f"+ PLACED ( {target[0]} {target[1]} ) N", entry)
+        kept_entries.append(entry)
+    head = f"COMPONENTS {int(section[1]) - len(removed)} ;"
+    text = text[:section.start()] + head + ";".join(kept_entries) + text[section.end(2):]
+    Path(output).write_text(text)
+    print(f"{output}: {region_count} spares of {region} removed, {moved} moved to ({target[0] / layout.scale:.2f}, "
+          f"{target[1] / layout.scale:.2f}), cluster {kept[-1]} without its multiplexer and {unchained} off its chain")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--level", required=True, choices=sorted(LEVELS))
@@ -455,6 +718,11 @@ def main():
     parser.add_argument("--slice-def", help="slice layout whose chains the top's chains pass; by default the DEF of the same name "
                         "in rce_slice/ beside the top's folder")
     parser.add_argument("--unbalance", metavar="DEF", help="write a copy of the top's layout with unequal chains for the selftest, and stop")
+    parser.add_argument("--spares", action="store_true", help="require spare cells")
+    parser.add_argument("--spare-list", metavar="TSV", help="write the place and region of every spare, and stop")
+    parser.add_argument("--spoil-spares", nargs=2, metavar=("DEF", "REGION"),
+                        help="write a copy of the layout with the spares of REGION removed and others out of place or "
+                        "incomplete for the selftest, and stop")
     options = parser.parse_args()
 
     level = LEVELS[options.level]
@@ -469,6 +737,12 @@ def main():
             raise SystemExit("only the top's layout can be unbalanced")
         unbalance(layout, options.unbalance, options.def_file)
         return 0
+    if options.spare_list:
+        write_spare_list(layout, options.level, options.spare_list)
+        return 0
+    if options.spoil_spares:
+        spoil_spares(layout, options.level, options.def_file, *options.spoil_spares)
+        return 0
 
     if options.level == "rce_slice":
         check_slice(findings, layout, options.stage)
@@ -477,7 +751,8 @@ def main():
         placed = check_top(findings, layout) or {}
         blocks = {name for name, part in layout.macros().items() if part["master"] == "rce_slice"}
 
-    lengths = trace_chains(findings, layout, level["chains"], blocks)
+    members = {}
+    lengths = trace_chains(findings, layout, level["chains"], blocks, members)
     chains = len([name for name in layout.pins if re.fullmatch(r"scan_in\[\d+\]", name)])
     findings.check(chains == level["chains"], f"chains: {chains} scan inputs", f"chains: {chains} scan inputs, the plan has {level['chains']}")
     if len(lengths) == level["chains"]:
@@ -504,6 +779,8 @@ def main():
     elif options.level == "rce_top":
         findings.check(False, "", f"balance: {len(lengths)} of {level['chains']} top chains traced, too few to judge the balance")
 
+    check_spares(findings, layout, options.level, options.spares, members, len(lengths) == level["chains"])
+
     low, high = level["layers"]
     routing_settings(findings, options.settings or level["settings"], low, high)
     order = {name: index for index, name in enumerate(LAYER_ORDER)}
@@ -513,6 +790,8 @@ def main():
 
     for line in findings.passes:
         print(f"ok    {line}")
+    for line in findings.notes:
+        print(f"      {line}")
     for line in findings.misses:
         print(f"MISS  {line}")
     print(f"{options.level}: {len(findings.passes)} targets met, {len(findings.misses)} missed")

@@ -13,7 +13,7 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from check_floorplan import Layout, area
+from check_floorplan import Layout, area, is_spare
 
 SLVT_MAX = 25.0
 HOLD_MAX = 8.0
@@ -51,6 +51,9 @@ class Report:
 
     def judge(self, ok, key, text):
         self.add("PASS" if ok else "MISS", key, text)
+
+    def note(self, text):
+        print(f"      {self.level} {text}", flush=True)
 
     def summary(self):
         counts = {verdict: sum(line[0] == verdict for line in self.lines) for verdict in ("PASS", "MISS", "FAIL")}
@@ -195,6 +198,9 @@ def measure(report, layout, views, netlist_instances):
     physical = {name: part for name, part in components.items() if name not in macros and is_physical(part["master"], views)}
     cells = {name: part for name, part in components.items() if name not in macros and name not in physical}
     cell_area = sum(area(part["box"]) for part in cells.values())
+    spares = {name for name in cells if is_spare(name)}
+    spare_area = sum(area(cells[name]["box"]) for name in spares)
+    base_area = cell_area - spare_area
 
     # netlist against the DEF's logic cells
     if netlist_instances is not None:
@@ -210,6 +216,9 @@ def measure(report, layout, views, netlist_instances):
         else:
             report.add("PASS", "netlist", f"the netlist's {len(listed)} instances and masters are those of the DEF")
 
+    # The figures judged count the spare cells. Each is given without them too.
+    report.note(f"cells: {len(cells)} logic cells of {cell_area:.1f} um2 with spares, {len(cells) - len(spares)} of {base_area:.1f} um2 "
+                f"without ({len(spares)} spares of {spare_area:.1f} um2), fill, decap, taps and macros left out")
     if not cells or cell_area <= 0:
         report.add("FAIL", "slvt", "no standard cell in the DEF")
         report.add("FAIL", "hold", "no standard cell in the DEF")
@@ -235,7 +244,7 @@ def measure(report, layout, views, netlist_instances):
                          f"of {cell_area:.1f} um2 by area; {mix}), bar {SLVT_MAX:.0f}% at most by count")
 
         # hold buffers, by area over the logic cells
-        hold = [part for name, part in cells.items() if HOLD_NAME.search(bare(name))]
+        hold = [part for name, part in cells.items() if HOLD_NAME.search(bare(name)) and name not in spares]
         hold_area = sum(area(part["box"]) for part in hold)
         not_buffers = sum(not REPEATER.match(part["master"]) for part in hold)
         ports = [part for name, part in cells.items() if PORT_BUFFER_NAME.search(bare(name))]
@@ -245,6 +254,9 @@ def measure(report, layout, views, netlist_instances):
                      f"{hold_area:.1f} of {cell_area:.1f} um2 of logic cells, fill, decap, taps and macros left out; "
                      f"port buffers not counted, {len(ports)} cells of {sum(area(part['box']) for part in ports):.1f} um2), "
                      f"bar under {HOLD_MAX:.0f}%")
+        if base_area > 0:
+            report.note(f"hold without spares: {100.0 * hold_area / base_area:.2f}% of cell area ({hold_area:.1f} of {base_area:.1f} um2 "
+                        f"of logic cells; spare buffers are not hold buffers)")
 
     # flops behind a clock gate
     flops = [name for name, part in cells.items() if FLOP.match(part["master"])]
@@ -273,6 +285,12 @@ def measure(report, layout, views, netlist_instances):
                    f"{100.0 * len(gated) / len(flops):.1f}% of {len(flops)} flops behind one of {len(gates)} clock gates "
                    f"({len(gated) - divided} behind a load-enable gate, {nested} of them on a divided clock; {divided} behind "
                    f"a divider's gate alone; not gated: {ungated or 'none'}), reported only, no bar")
+        spare_flops = [name for name in flops if name in spares]
+        gated_spares = sum(sources[name][0] == "gated" for name in spare_flops)
+        base_flops = len(flops) - len(spare_flops)
+        if base_flops:
+            report.note(f"gating without spares: {100.0 * (len(gated) - gated_spares) / base_flops:.1f}% of {base_flops} flops behind "
+                        f"a clock gate ({len(spare_flops)} spare flops left out, {gated_spares} of them behind a gate)")
 
         # ungated flops by register, for the specification's list of ungated groups
         registers = {}
@@ -308,6 +326,8 @@ def utilization(report, layout, views):
     report.judge(share <= UTILIZATION_MAX, "utilization",
                  f"{share:.2f}% of the {width:.3f} x {height:.3f} um core ({core:.1f} um2; cells {parts[0]:.1f}, "
                  f"taps {parts[1]:.1f}, macros {parts[2]:.1f} um2, fill and decap left out), bar {UTILIZATION_MAX:.1f}% at most")
+    spare_area = sum(area(part["box"]) for name, part in layout.components.items() if is_spare(name))
+    report.note(f"utilization without spares: {100.0 * (sum(parts) - spare_area) / core:.2f}% of the core ({spare_area:.1f} um2 of spares left out)")
 
 
 def check(options):
@@ -405,7 +425,7 @@ class Variants:
         wanted = math.ceil(len(self.cells) * share / 100.0) - sum(flavour(part["master"]) == "SL" for _, part in self.cells)
         if wanted < 0:
             raise ValueError(f"the slice has more than {share}% SLVT cells already")
-        chosen = {name for name, part in self.cells if flavour(part["master"]) in ("R", "L")}
+        chosen = {name for name, part in self.cells if flavour(part["master"]) in ("R", "L") and not is_spare(name)}
         chosen = set(sorted(chosen)[:wanted])
         chosen_bare = {bare(name) for name in chosen}
         start, end = section_span(def_text, "COMPONENTS")
@@ -428,7 +448,8 @@ class Variants:
         for name, part in self.cells:
             if hold_area >= self.cell_area * share / 100.0:
                 break
-            if part["master"].startswith("BUF") and re.fullmatch(r"[A-Za-z_]\w*", name) and not HOLD_NAME.search(name):
+            if part["master"].startswith("BUF") and re.fullmatch(r"[A-Za-z_]\w*", name) and not HOLD_NAME.search(name) \
+                    and not is_spare(name):
                 mapping[name] = f"hold{next_number}"
                 next_number += 1
                 hold_area += area(part["box"])
