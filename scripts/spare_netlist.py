@@ -1,0 +1,89 @@
+#!/usr/bin/env python3
+"""Add the spare cells of a placed netlist to the synthesized netlist.
+
+The spares are placed in layout and are not in the RTL, so the netlist that
+the final layout is proved equal to is the synthesized one with the spares
+added here, connected as placement left them. The scan chain is not in the
+synthesized netlist: a spare flop's scan input is tied low like its data input
+and its scan enable is the scan_en port, which equivalence holds low.
+"""
+
+import argparse
+import re
+import sys
+
+INSTANCE = re.compile(r"^\s*(\w+)\s+(spare_\w+)\s*\((.*)\)\s*$", re.S)
+CONNECTION = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+
+
+def statements(text):
+    body = re.sub(r"//[^\n]*", "", text)
+    return body.split(";")
+
+
+def spares(placed):
+    found = []
+    for statement in statements(placed):
+        match = INSTANCE.match(statement)
+        if match:
+            cell, name, pins = match.groups()
+            found.append((cell, name, dict(CONNECTION.findall(pins))))
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--synth", required=True)
+    parser.add_argument("--placed", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    with open(args.synth) as handle:
+        synth = handle.read()
+    with open(args.placed) as handle:
+        placed = handle.read()
+    cells = spares(placed)
+    if not cells:
+        sys.exit(f"{args.placed} holds no spare cells")
+
+    module = re.search(rf"^module\s+{re.escape(args.top)}\b.*?^endmodule", synth, re.M | re.S)
+    if not module:
+        sys.exit(f"{args.synth} has no module {args.top}")
+    declared = set(re.findall(r"^\s*(?:wire|input|output)\s+(?:\[[^\]]*\]\s*)?(\\\S+|\w+)", module.group(0), re.M))
+
+    wires = []
+    lines = []
+    for cell, name, pins in cells:
+        low = None
+        for pin, net in pins.items():
+            if re.match(r"spare_\w+_low_\d+$", net):
+                low = net
+        if low is None:
+            sys.exit(f"spare {name} has no tied input")
+        connections = []
+        for pin, net in sorted(pins.items()):
+            if pin == "SI":
+                net = low
+            elif pin == "SE":
+                net = "scan_en"
+            elif pin == "CLK" and net not in declared:
+                sys.exit(f"spare flop {name} takes its clock from {net}, which the synthesized netlist lacks")
+            if net.startswith("spare_") and net not in wires:
+                wires.append(net)
+            # an escaped name ends at white space
+            connections.append(f".{pin}({net} )" if net.startswith("\\") else f".{pin}({net})")
+        lines.append(f"  {cell} {name} ({', '.join(connections)});")
+
+    addition = "".join(f"  wire {net};\n" for net in wires) + "\n".join(lines) + "\n"
+    start, end = module.span()
+    text = module.group(0)
+    text = text[: text.rindex("endmodule")] + addition + "endmodule"
+    with open(args.output, "w") as handle:
+        handle.write(f"// {args.synth} with the spare cells of {args.placed}, written by scripts/spare_netlist.py\n")
+        handle.write(synth[:start] + text + synth[end:])
+    print(f"{args.output}: {len(cells)} spare cells added to {args.top}")
+
+
+if __name__ == "__main__":
+    main()
