@@ -349,6 +349,36 @@ clock_tree_synthesis -clk_nets $local_nets -root_buf BUFx12f_ASAP7_75t_R \
     -max_skew 25 -apply_ndr none
 set_propagated_clock [all_clocks]
 
+# gate tree roots sized to their loads
+# The tree builder gives every gate's tree a BUFx12f root, even for a few registers. With a clock transition
+# limit, each root takes the smallest buffer whose output and load pins stay within 80% of the limit at the
+# slow corner, which leaves room for the routed wires. The divider's gate keeps its root, whose latency the
+# clk_axi balancing below depends on.
+if {$clock_transition} {
+    estimate_parasitics -placement
+    set root_aim [expr {0.8 * $::env(CLOCK_TRANSITION)}]
+    set root_sizes [lmap size {2 3 4 6f 8 12f} { $db findMaster BUFx${size}_ASAP7_75t_R }]
+    set resized {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]] || $inst eq $divider} continue
+        set gated [[$inst findITerm GCLK] getNet]
+        set loads [lmap term [$gated getITerms] { if {[$term isInputSignal]} { set term } else continue }]
+        if {[llength $loads] != 1} continue
+        set root [[lindex $loads 0] getInst]
+        if {![string match clkbuf_0_* [$root getName]]} continue
+        set output [lindex [lmap term [$root getITerms] { if {[$term isOutputSignal]} { set term } else continue }] 0]
+        foreach master $root_sizes {
+            $root swapMaster $master
+            set pins [concat [list [$root getName]/[[$output getMTerm] getName]] \
+                [lmap term [[$output getNet] getITerms] { if {[$term isInputSignal]} { string cat [[$term getInst] getName]/[[$term getMTerm] getName] } else continue }]]
+            set worst [tcl::mathfunc::max {*}[lmap pin $pins { get_property [get_pins $pin] slew_max }]]
+            if {$worst <= $root_aim} break
+        }
+        dict incr resized [$master getName]
+    }
+    puts "htree: gate tree roots [join [lmap {name count} $resized { format "%d %s" $count $name }] {, }]"
+}
+
 
 
 # roots held back to the slices' port registers
