@@ -91,7 +91,7 @@ $(SLICE_BUILD)/gating.rpt: $(SLICE_BUILD)/gating.sum
 slice-place: $(SLICE_BUILD)/placed_summary.txt
 
 $(SLICE_BUILD)/place.sum: $(SLICE_BUILD)/scan.odb $(SLICE_BUILD)/gating.rpt FORCE
-	$(call stamp,$(SLICE_BUILD)/scan.odb $(COMMON_TCL) $(SLICE_SDC) flow/rce_slice/place.tcl flow/rce_slice/stitch.tcl)
+	$(call stamp,$(SLICE_BUILD)/scan.odb $(COMMON_TCL) $(SLICE_SDC) flow/rce_slice/place.tcl flow/rce_slice/stitch.tcl flow/common/spares.tcl)
 
 $(SLICE_BUILD)/placed.odb: $(SLICE_BUILD)/place.sum
 	@rm -f $@
