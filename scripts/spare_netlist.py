@@ -21,6 +21,9 @@ def statements(text):
     return body.split(";")
 
 
+ANY_INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
+
+
 def spares(placed):
     found = []
     for statement in statements(placed):
@@ -29,6 +32,18 @@ def spares(placed):
             cell, name, pins = match.groups()
             found.append((cell, name, dict(CONNECTION.findall(pins))))
     return found
+
+
+def gate_outputs(text):
+    """Clock gate output nets by gate instance, and gate instances by output net."""
+    by_gate = {}
+    for statement in statements(text):
+        match = ANY_INSTANCE.match(statement)
+        if match and match.group(1).startswith("ICG"):
+            pins = dict(CONNECTION.findall(match.group(3)))
+            if "GCLK" in pins:
+                by_gate[match.group(2)] = pins["GCLK"]
+    return by_gate, {net: gate for gate, net in by_gate.items()}
 
 
 def main():
@@ -52,6 +67,10 @@ def main():
         sys.exit(f"{args.synth} has no module {args.top}")
     declared = set(re.findall(r"^\s*(?:wire|input|output)\s+(?:\[[^\]]*\]\s*)?(\\\S+|\w+)", module.group(0), re.M))
 
+    # a spare flop's clock is its gate's output, which layout may have renamed
+    synth_gates, _ = gate_outputs(module.group(0))
+    _, placed_nets = gate_outputs(placed)
+
     wires = []
     lines = []
     for cell, name, pins in cells:
@@ -68,7 +87,10 @@ def main():
             elif pin == "SE":
                 net = "scan_en"
             elif pin == "CLK" and net not in declared:
-                sys.exit(f"spare flop {name} takes its clock from {net}, which the synthesized netlist lacks")
+                gate = placed_nets.get(net)
+                if gate is None or gate not in synth_gates:
+                    sys.exit(f"spare flop {name} takes its clock from {net}, which no clock gate of the synthesized netlist drives")
+                net = synth_gates[gate]
             if net.startswith("spare_") and net not in wires:
                 wires.append(net)
             # an escaped name ends at white space

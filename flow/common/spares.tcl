@@ -15,15 +15,27 @@ set spare_tie TIELOx1_ASAP7_75t_R
 set spare_inputs_per_tie 10
 
 # the gated clock net of the register nearest to a point, which a spare flop joins
+# A gate that clocks other gates, such as the clk_axi divider's, is a clock source rather than a load
+# enable, and its registers are passed over.
 proc nearest_gated_branch {x y} {
   set best "NULL"
   set best_distance 0
+  set sources {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      dict set sources [[$driver getInst] getName] 1
+    }
+  }
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set net [[$inst findITerm CLK] getNet]
     if {$net eq "NULL"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+    if {[dict exists $sources [[$driver getInst] getName]]} continue
     lassign [$inst getLocation] flop_x flop_y
     set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
     if {$best eq "NULL" || $distance < $best_distance} {
