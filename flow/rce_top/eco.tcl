@@ -12,7 +12,10 @@ extract_routed {*}$extraction
 report_worst_slack -max > $out/eco_slack.txt
 report_worst_slack -min >> $out/eco_slack.txt
 # A 3 ps margin keeps the top above its release 1.0 hold slack (1.7 ps), which no later release may lower.
-repair_routed_hold 3 $extraction
+# The 1 GHz grade sets HOLD_MARGIN to 13 ps, which keeps its top at release 1.2's hold slack (+11.2 ps
+# alone, +11.9 ps flat), since its spine paths came out at +10.3 ps flat with 3 ps.
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 3}]
+repair_routed_hold $hold_margin $extraction
 wiring_faults
 report_worst_slack -max >> $out/eco_slack.txt
 report_worst_slack -min >> $out/eco_slack.txt
