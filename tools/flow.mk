@@ -14,7 +14,7 @@ TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) -version; $(EQCHECK) --version
 
 # speed grade settings, empty for the 900 MHz base; given on make's command line, they reach every tool
 # through the environment and enter every stamp
-GRADE_SETTINGS = $(strip $(foreach name,CLOCK_PERIOD CLOCK_TRANSITION CELL_VT SPARE_CELLS,$(if $($(name)),$(name)=$($(name)))))
+GRADE_SETTINGS = $(strip $(foreach name,CLOCK_PERIOD CLOCK_TRANSITION CELL_VT SPARE_CELLS HOLD_MARGIN,$(if $($(name)),$(name)=$($(name)))))
 
 # content stamps
 # A stage runs again when the checksums of its inputs, this file among them,
