@@ -33,10 +33,14 @@ flat-timing:
 	$(call flat_sessions,scripts/flat_timing.tcl,$(FLAT_OUT),func:slow func:fast shift:slow shift:fast,)
 
 # the check must fail on a clock period cut by half
+# The copy halves the period variable right where the constraints set it, so the figures derived from it follow,
+# at the base's period and at a grade's CLOCK_PERIOD alike.
 flat-timing-selftest:
 	@mkdir -p $(FLAT_OUT)/selftest
-	sed 's/-period 1111 /-period 555.5 /' constraints/rce_top.func.sdc > $(FLAT_OUT)/selftest/half_period.sdc
-	@grep -q -- "-period 555.5 " $(FLAT_OUT)/selftest/half_period.sdc
+	@rm -f $(FLAT_OUT)/selftest/flat_timing_func_slow.*
+	sed '/^set clock_period /a set clock_period [expr {$$clock_period / 2.0}]' constraints/rce_top.func.sdc \
+	  > $(FLAT_OUT)/selftest/half_period.sdc
+	@[ "$$(grep -c '^set clock_period' $(FLAT_OUT)/selftest/half_period.sdc)" = 2 ]
 	@if $(MAKE) --no-print-directory flat-timing-half-period; then \
 	  echo "flat_timing.tcl passed a clock period cut by half"; exit 1; fi
 	@grep -q "^FAIL func slow: setup -" $(FLAT_OUT)/selftest/flat_timing_func_slow.log
@@ -45,21 +49,48 @@ flat-timing-selftest:
 flat-timing-half-period:
 	$(call flat_sessions,scripts/flat_timing.tcl,$(FLAT_OUT)/selftest,func:slow,FLAT_SDC=$(FLAT_OUT)/selftest/half_period.sdc)
 
-# clock tree targets at every corner
+# clock tree targets and clock transition at every corner, in both modes
 clock-check:
-	$(call flat_sessions,scripts/clock_check.tcl,$(FLAT_OUT),func:slow func:typical func:fast,)
+	$(call flat_sessions,scripts/clock_check.tcl,$(FLAT_OUT),func:slow func:typical func:fast shift:slow shift:typical shift:fast,)
 
-# the check must fail, and name each kind of miss, on limits that no tree meets
+# the check must fail, and name each kind of miss, on limits that no tree meets, on a clock transition limit
+# under the tree's and on a register whose clock pin is left open
 clock-check-selftest:
 	@if $(MAKE) --no-print-directory clock-check-tight; then \
 	  echo "clock_check.tcl passed limits that no tree meets"; exit 1; fi
 	@for kind in taps insertion skew; do \
 	  grep -q "^MISS  func slow $$kind:" $(FLAT_OUT)/selftest/clock_check_func_slow.log \
 	  || { echo "clock_check.tcl did not report the $$kind miss"; exit 1; }; done
-	@echo "clock_check.tcl fails the tight limits on every kind of target"
+	@if $(MAKE) --no-print-directory clock-check-slew; then \
+	  echo "clock_check.tcl passed a clock transition limit under the tree's"; exit 1; fi
+	@grep -q "^MISS  func slow slew: [0-9.]* ps at [^ ,]*, \(top\|slice\) limit " $(FLAT_OUT)/selftest/slew/clock_check_func_slow.log \
+	  || { echo "clock_check.tcl did not name a pin over the clock transition limit"; exit 1; }
+	@if $(MAKE) --no-print-directory clock-check-unclocked; then \
+	  echo "clock_check.tcl passed a register without a clock"; exit 1; fi
+	@register=$$(cat $(FLAT_OUT)/selftest/unclocked/register.txt); [ -n "$$register" ] \
+	  && grep -qF "MISS  func slow register: register $$register:" $(FLAT_OUT)/selftest/unclocked/clock_check_func_slow.log \
+	  || { echo "clock_check.tcl did not name the register without a clock"; exit 1; }
+	@echo "clock_check.tcl fails the tight limits, the clock transition limit and the open clock pin, naming each miss"
 
 clock-check-tight:
+	@rm -f $(FLAT_OUT)/selftest/clock_check_func_slow.* $(FLAT_OUT)/selftest/clock_func_slow.txt
 	$(call flat_sessions,scripts/clock_check.tcl,$(FLAT_OUT)/selftest,func:slow,CLOCK_TAP_SPREAD=0.1 CLOCK_SKEW=1 CLOCK_CORE_INSERTION=100)
+
+# 70 ps is under the 81.8 ps that the H-tree of release 1.2 reads at SS. A grade's trees are built to its own
+# CLOCK_TRANSITION, so there the case takes half of it.
+clock-check-slew:
+	@rm -rf $(FLAT_OUT)/selftest/slew
+	$(call flat_sessions,scripts/clock_check.tcl,$(FLAT_OUT)/selftest/slew,func:slow,CLOCK_TRANSITION=$(if $(CLOCK_TRANSITION),$$(( $(CLOCK_TRANSITION) / 2 )),70))
+
+# a copy of the top netlist with the clock pin of its first scan flop left open
+clock-check-unclocked:
+	@rm -rf $(FLAT_OUT)/selftest/unclocked
+	@mkdir -p $(FLAT_OUT)/selftest/unclocked
+	sed -E '0,/^( *SDFH[^ ]* +[^ ]+ +\(\.CLK\()[^)]*\)/s//\1)/' $(FLAT_TOP_NETLIST) > $(FLAT_OUT)/selftest/unclocked/final.v
+	sed -nE 's/^ *SDFH[^ ]* +\\?([^ ]+) +\(\.CLK\(\).*/\1/p' $(FLAT_OUT)/selftest/unclocked/final.v \
+	  > $(FLAT_OUT)/selftest/unclocked/register.txt
+	@[ "$$(wc -l < $(FLAT_OUT)/selftest/unclocked/register.txt)" = 1 ]
+	$(call flat_sessions,scripts/clock_check.tcl,$(FLAT_OUT)/selftest/unclocked,func:slow,TOP_NETLIST=$(FLAT_OUT)/selftest/unclocked/final.v)
 
 # everything from a clean checkout: the slice first, then the top, then ECO 1 on the routed top; every step runs, and any
 # miss fails the target
@@ -85,8 +116,9 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every level and check passed"
 
-# the same with the release bars
-release:
+# release 1.2: the same with the release bars
+release-1.2:
 	$(MAKE) --no-print-directory signoff SIGNOFF_RUN_FLAGS=--release
 
-.PHONY: release flat-timing flat-timing-selftest flat-timing-half-period clock-check clock-check-selftest clock-check-tight signoff
+.PHONY: release-1.2 flat-timing flat-timing-selftest flat-timing-half-period clock-check clock-check-selftest clock-check-tight signoff
+.PHONY: clock-check-slew clock-check-unclocked
