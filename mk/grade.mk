@@ -109,10 +109,14 @@ grade-mutant-proofs: $(ECO_SRC)/applied
 
 # release 1.3: the grade signed off under the release bars, then release 1.2 rebuilt from the same tree, whose
 # final layouts must keep the checksums of its release run
+# The clock check's self-test on release 1.2's tree shows it failing on the 70 ps limit there.
+release: grade-release
+
 grade-release:
 	@failed=""; \
 	$(MAKE) --no-print-directory grade-signoff SIGNOFF_RUN_FLAGS=--release || failed="$$failed grade-signoff"; \
 	$(MAKE) --no-print-directory release-1.2-layouts || failed="$$failed release-1.2-layouts"; \
+	$(MAKE) --no-print-directory clock-check-selftest FLAT_OUT=$(GRADE_CHECKS)/release_1_2_clock || failed="$$failed clock-check-selftest"; \
 	if [ -n "$$failed" ]; then echo "grade-release: failed:$$failed"; exit 1; fi; echo "grade-release: release 1.3 signed off, release 1.2 rebuilt unchanged"
 
 RELEASE_1_2_SUMS := runs/release_1_2_layouts.sha256
@@ -124,7 +128,7 @@ release-1.2-layouts:
 	$(MAKE) --no-print-directory eco-gds
 	cd $(BUILD) && sha256sum --check $(CURDIR)/$(RELEASE_1_2_SUMS)
 
-.PHONY: grade-release release-1.2-layouts
+.PHONY: release grade-release release-1.2-layouts
 
 grade-check-floorplan-selftest:
 	$(GRADE_MAKE) check-floorplan-spares-selftest FLOORPLAN_SELFTEST=$(GRADE_CHECKS)/floorplan

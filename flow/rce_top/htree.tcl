@@ -435,6 +435,18 @@ proc slice_port_latency {} {
 
 estimate_parasitics -placement
 set delay_master BUFx4_ASAP7_75t_R
+
+# one delay buffer on a root, after it, or ahead of it under a clock transition limit, where the root then
+# keeps driving its own wire: the divider's root drives about 100 um to the gate, which a BUFx4 behind it
+# brought to 80 ps
+proc delay_root {root} {
+    if {$::clock_transition} {
+        return [insert_buffer -buffer_cell $::delay_master -load_pins [list "[$root getName]/A"] \
+            -buffer_name clk_delay -net_name [$root getName]_delay]
+    }
+    insert_buffer -buffer_cell $::delay_master -net [get_nets [[[$root findITerm Y] getNet] getName]] \
+        -buffer_name clk_delay -net_name [$root getName]_delay
+}
 set tap_times [lmap tap $taps { arrival [get_pins "[[lindex $tap 0] getName]/clk"] }]
 set slice_latency [slice_port_latency]
 # the faster clk_axi root held back to the slower one, ahead of the divider's own balance
@@ -446,8 +458,7 @@ dict for {kind net} $axi_roots {
     set added 0
     while {$added < 12} {
         set before $mean
-        set buffer [insert_buffer -buffer_cell $delay_master -net [get_nets [[[$root findITerm Y] getNet] getName]] \
-            -buffer_name clk_delay -net_name [$root getName]_delay]
+        set buffer [delay_root $root]
         estimate_parasitics -placement
         set mean [mean_behind [[$root findITerm Y] getNet]]
         if {$mean > $axi_target + ($mean - $before) / 2} {
@@ -476,9 +487,7 @@ foreach root $roots mean $means {
     set added 0
     while {$added < 12} {
         set before $mean
-        set net [[$root findITerm Y] getNet]
-        set buffer [insert_buffer -buffer_cell $delay_master -net [get_nets [$net getName]] \
-            -buffer_name clk_delay -net_name [$root getName]_delay]
+        set buffer [delay_root $root]
         estimate_parasitics -placement
         set mean [mean_behind [[$root findITerm Y] getNet]]
         if {$mean > $target + ($mean - $before) / 2} {
