@@ -82,7 +82,7 @@ $(TOP_BUILD)/route.sum: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/slice_views.sum FORCE
 	$(call top_stamp,$< $(TOP_BUILD)/slice_views.sum $(TOP_LAYOUT_TCL) flow/rce_top/route.tcl flow/rce_top/outline.tcl,$(TOP_THREAD_SETTING))
 
 $(TOP_BUILD)/eco.sum: $(TOP_BUILD)/route.odb $(TOP_BUILD)/slice_views.sum FORCE
-	$(call top_stamp,$< $(TOP_BUILD)/slice_views.sum $(TOP_LAYOUT_TCL) flow/rce_top/eco.tcl,$(TOP_THREAD_SETTING))
+	$(call top_stamp,$< $(TOP_BUILD)/slice_views.sum $(TOP_LAYOUT_TCL) flow/rce_top/eco.tcl tools/eco_hooks.tcl,$(TOP_THREAD_SETTING))
 
 $(TOP_BUILD)/final.sum: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/slice_views.sum FORCE
 	$(call top_stamp,$< $(TOP_BUILD)/slice_views.sum $(TOP_LAYOUT_TCL) flow/rce_top/final.tcl,$(TOP_THREAD_SETTING))
