@@ -1,5 +1,5 @@
-# continuous integration: sources and bench, model, the patched sources and bench of ECO 1, placed slice and its
-# proof, placed top, early sign-off of both levels, and the floorplan targets
+# continuous integration: sources and bench, model, the patched sources and bench of ECO 1 and of the 1 GHz grade,
+# placed slice and its proof, placed top, early sign-off of both levels, and the floorplan targets
 CI_THREADS ?= 4
 # Coverage runs on the top, whose bench reaches every module; the slice's mutants stand in for the top's,
 # whose proof needs more memory than CI has.
@@ -22,6 +22,8 @@ ci:
 	$(call ci_step,ECO 1 patch,$(MAKE) --no-print-directory eco-source)
 	$(call ci_step,ECO 1 reference model,python3 -m pytest -q $(ECO_SRC)/model)
 	$(call ci_step,ECO 1 sources and bench,$(SIGNOFF) run signoff/rce_top_eco1.toml --only $(CI_ONLY))
+	$(call ci_step,1 GHz slice sources and bench,$(SIGNOFF) run signoff/rce_slice_1ghz.toml --only $(CI_ONLY))
+	$(call ci_step,1 GHz top sources and bench,$(SIGNOFF) run signoff/rce_top_1ghz.toml --only $(CI_ONLY))
 	$(call ci_step,slice through placement,$(MAKE) --no-print-directory slice-place THREADS=$(CI_THREADS))
 	$(call ci_step,slice equivalence,$(MAKE) --no-print-directory slice-equivalence THREADS=$(CI_THREADS))
 	$(call ci_step,slice early sign-off,$(MAKE) --no-print-directory slice-early THREADS=$(CI_THREADS))

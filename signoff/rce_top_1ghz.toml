@@ -2,9 +2,10 @@ include = ["signoff/rce_top_1ghz.limits.toml", "signoff/rce_top.bumps.toml"]
 design = "designs/rce_top_1ghz.json"
 patience = 3
 
-# the slice's views (CI points them at the stand-in made from the placed slice)
+# the slice's views, and the layout judged (-D stage=NAME judges build/rce_top_1ghz/NAME.def)
 [vars]
 slice = "build/rce_slice_1ghz"
+stage = "final"
 
 # the 900 MHz constraints at the grade's clock period, with the clock transition limit
 [[mode]]
@@ -45,7 +46,7 @@ lib = { slow = "$slice/rce_slice_slow.lib", typical = "$slice/rce_slice_typical.
 # spares added as placed (scripts/spare_netlist.py).
 [files]
 synth = "build/rce_top_1ghz/synth_spares.v"
-def = "build/rce_top_1ghz/final.def"
+def = "build/rce_top_1ghz/$stage.def"
 gds = "build/rce_top_1ghz/final.gds"
 
 [[allow]]
