@@ -53,7 +53,7 @@ grade-signoff:
 
 GRADE_OWN_CHECKS = grade-flat-timing grade-flat-timing-selftest grade-clock-check grade-clock-check-selftest \
   grade-check-floorplan grade-check-floorplan-selftest grade-level-shares grade-scan-shift grade-xcheck grade-bench-poppy grade-slice-budgets \
-  grade-handoff grade-gds-repeat grade-mutant-proofs
+  grade-handoff grade-gds-repeat grade-mutant-proofs grade-slice-equivalence
 
 .PHONY: grade-signoff
 
@@ -100,12 +100,16 @@ grade-handoff: grade-layout
 grade-gds-repeat:
 	$(GRADE_MAKE) gds-repeat GDS_LEVELS="$(notdir $(GRADE_SLICE)) $(notdir $(GRADE_TOP))" GDS_REPEAT=$(GRADE_CHECKS)/gds_repeat
 
+# the placed slice, spares included, proved equal to the RTL
+grade-slice-equivalence:
+	$(GRADE_MAKE) slice-equivalence
+
 grade-mutant-proofs: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory mutant-proofs MUTANT_SOURCE_ROOT=$(ECO_SRC) MUTANT_PROOF_DIR=$(MUTANT_PROOF_DIR)/grade
 
 .PHONY: grade-flat-timing grade-flat-timing-selftest grade-clock-check grade-clock-check-selftest grade-check-floorplan
 .PHONY: grade-level-shares grade-scan-shift grade-xcheck grade-bench-poppy grade-slice-budgets grade-handoff grade-gds-repeat
-.PHONY: grade-mutant-proofs
+.PHONY: grade-mutant-proofs grade-slice-equivalence
 
 # release 1.3: the grade signed off under the release bars, then release 1.2 rebuilt from the same tree, whose
 # final layouts must keep the checksums of its release run
@@ -134,3 +138,12 @@ grade-check-floorplan-selftest:
 	$(GRADE_MAKE) check-floorplan-spares-selftest FLOORPLAN_SELFTEST=$(GRADE_CHECKS)/floorplan
 
 .PHONY: grade-check-floorplan-selftest
+
+# the README's picture, drawn from the grade's routed top
+grade-doc-picture:
+	@mkdir -p doc/images
+	DEF=$(GRADE_TOP)/final.def SLICE_LEF=$(GRADE_SLICE)/rce_slice.lef IMAGE=doc/images/rce_top_1ghz_routed.png RESOLUTION=0.4 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/rce_top/picture.tcl > $(GRADE_CHECKS)/doc_picture.log 2>&1 \
+	  || { tail -20 $(GRADE_CHECKS)/doc_picture.log; exit 1; }
+
+.PHONY: grade-doc-picture
