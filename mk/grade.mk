@@ -4,7 +4,7 @@ GRADE_SLICE := $(BUILD)/rce_slice_1ghz
 GRADE_TOP := $(BUILD)/rce_top_1ghz
 GRADE_CHECKS := $(BUILD)/grade_checks
 GRADE = SLICE_BUILD=$(GRADE_SLICE) TOP_BUILD=$(GRADE_TOP) TOP_JSON=designs/rce_top_1ghz.json \
-  CLOCK_PERIOD=1000 CLOCK_TRANSITION=70 SPARE_CELLS=1 HOLD_MARGIN=12
+  CLOCK_PERIOD=1000 CLOCK_TRANSITION=70 SPARE_CELLS=1 HOLD_MARGIN=15
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE)
 
 # the slice, then the top from the patched sources of ECO 1; the top's make finds the slice's views only once

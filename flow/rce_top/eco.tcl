@@ -12,10 +12,10 @@ extract_routed {*}$extraction
 report_worst_slack -max > $out/eco_slack.txt
 report_worst_slack -min >> $out/eco_slack.txt
 # A 3 ps margin keeps the top above its release 1.0 hold slack (1.7 ps), which no later release may lower.
-# The 1 GHz grade sets HOLD_MARGIN to 12 ps, which keeps its top at release 1.2's hold slack (+11.2 ps
-# alone, +11.9 ps flat), since its spine paths came out at +10.3 ps flat with 3 ps. Only the ends under
-# that margin are padded, as in ECO 1: padding every end near it took the hold buffers to 10.3% of the
-# cell area, over the 8% limit.
+# The 1 GHz grade sets HOLD_MARGIN to 15 ps, since its spine paths came out at +10.3 ps flat with 3 ps, and
+# sign-off read its top about 3 ps under this stage's figure. Only the ends under the margin are padded,
+# as in ECO 1: padding every end near it took the hold buffers to 10.3% of the cell area, over the 8%
+# limit.
 if {[info exists ::env(HOLD_MARGIN)]} {
     source tools/eco_hooks.tcl
     repair_routed_hold_missed $::env(HOLD_MARGIN) $extraction
