@@ -7,9 +7,12 @@ counts against the floorplan, budgets across boundaries and corners, the clock a
 the design's own hazards. Each finding below has a failing case, and the architecture carries the
 fix. R1 to R15 came from the first reading and S1 to S5 from a second reading of the fixed plan.
 Q1 to Q5 came from a reading of the signed-off design, Q6 to Q10 from a reading of release 1.0 and
-Q11 to Q14 from a reading of release 1.1, each without running the flow. E1 to E5 came from a reading
-of the plan of ECO 1 (release 1.2), given with the requirements, the interface document, the AXI register
-block's RTL and the top's sign-off configuration.
+Q11 to Q14 from a reading of release 1.1 and Q15 to Q17 from a reading of release 1.2, each without
+running the flow. E1 to E5 came from a reading of the plan of ECO 1 (release 1.2), given with the
+requirements, the interface document, the AXI register block's RTL and the top's sign-off configuration,
+and G1 to G5 from a reading of the plan of the 1 GHz speed grade (release 1.3), given with the
+requirements, the locked limits of both grades and the project's constraints, sign-off configurations
+and specification. Rows Q10 and Q12 to Q14 say how release 1.3 closes them.
 Test names are those of the testbench runs, the directed cases in ``tests/cases`` and the flow's
 checks.
 
@@ -248,9 +251,13 @@ checks.
    * - Q10
      - The block has no spare cells, so a change after tape-out would need base layers.
      - note
-     - None for now, since every cell of release 1.0 serves the function. ECO 1 places its eleven new
-       cells on free sites, which is a change of the base layers.
-     - left for a derivative decision
+     - Release 1.3 carries 264 spare cells at each level in 12 clusters (NAND2, NOR2, AO21, OA21,
+       inverters, buffers, an AO22 as the multiplexer and two scan flops, inputs tied low), spread over
+       the slice's logic and along the spine band, the flops on the chains and on gated branches
+       (specification, Speed grade 1 GHz, Spare cells). Release 1.2 has none.
+     - ``make grade-check-floorplan grade-check-floorplan-selftest`` (spares per region, none in a
+       channel, share, mix, chains); sign-off equivalence of both grade levels; ``make grade-scan-shift
+       grade-xcheck``; the spare lists of ``make grade-handoff``
    * - Q11
      - The flow's thread counts defaulted to 6 at both levels while the recorded figures and the
        release run used 8, and the layouts differ with the count.
@@ -262,22 +269,53 @@ checks.
      - Hold buffers rose to 6.00% of cell area in the slice and 6.64% at the top in release 1.1, and
        the slice's cause was not read.
      - minor
-     - The ECO reports the top's share, 6.64% after ECO 1 (no hold buffer added). The slice's cause is
-       read at the next change of its base layers; ECO 1 changes no slice.
-     - ``make eco-level-shares``; run record "Top: ECO 1"
+     - Read on the release 1.1 slice before the grade's repairs were set: 986 of the 2,055 cells sit on
+       scan hops between two gates' trees, 946 on the port paths of the 0 and −35 ps minimum port
+       delays, none on a register-file path, and the routed repairs pad ends that meet their margin
+       (specification, Speed grade 1 GHz, Hold). The grade's port budgets (10 and −20 ps) take cells
+       off the ports, and the top pads only the ends under its margin.
+     - ``make grade-level-shares`` (with and without spares); run record "Speed grade 1 GHz"
    * - Q13
      - The constraints set no transition limit on clock paths, and some clock buffers read over 60 ps
        at SS.
      - minor
-     - Open. ECO 1 adds one sink to a leaf net of a spine gate's tree and rebuilds no tree, so the
-       limit is left for the next change of the tree.
-     - none yet
+     - The grade's constraints hold every clock-path pin of both levels to 70 ps in both modes
+       (``CLOCK_TRANSITION``), and the tree scripts build to it: repeaters on the H-tree's long legs, a
+       buffer per column, a BUFx16f on ``axi_clk`` and delay buffers ahead of the roots. Release 1.2
+       keeps its trees and sets no limit.
+     - ``make grade-clock-check`` (every corner, both modes); ``make clock-check-selftest`` (fails on
+       release 1.2's tree); sign-off of both grade levels (electrical, sdc)
    * - Q14
      - Each spine gate's local tree has a BUFx12f root, and paths that gained slack in release 1.1 were
        not downsized.
      - note
-     - Left for a later power job. ECO 1 changes neither.
-     - none
+     - In the grade each gate's root is sized to its load, the smallest buffer within 80% of the
+       transition limit: 120 BUFx2, 115 BUFx3 and 35 BUFx4 in place of BUFx12f. Paths are not
+       downsized.
+     - sign-off's power check on the grade's top, with and without the sizing (run record "Speed
+       grade 1 GHz")
+   * - Q15
+     - The ECO's make rules were date-based, so a checkout laid anew with an old build folder rebuilt
+       the whole base top.
+     - minor
+     - Every stage of the top, the ECO and the grade is redone when the content of its inputs changes,
+       with stamps like the slice's.
+     - a make run after every source file's date was changed, which rebuilt nothing; run record
+       "Release 1.3"
+   * - Q16
+     - The router moved the wires of eight nets that ECO 1 did not touch, and the ECO's goals were
+       written after its first trials.
+     - minor
+     - Accepted for ECO 1. Release 1.3 has no ECO, so the fix (untouched nets held, goals set before
+       the first run) stands for the grade's first ECO, which is planned as metal-only on its spares.
+     - none yet
+   * - Q17
+     - ``gds-repeat`` on the ECO'd GDS and the four-state simulator on the patched testbench were not
+       run for release 1.2.
+     - minor
+     - Both run on the grade: ``gds-repeat`` on its two GDS files and the four-state runs of the
+       patched testbench at 1.0 ns.
+     - ``make grade-gds-repeat grade-bench-poppy``; run record "Release 1.3"
    * - E1
      - ``axi_arprot[0]`` had no load in release 1.1, so the port got no buffer, and edits derived from
        the patched RTL would let the port drive the new register's logic directly.
@@ -310,3 +348,50 @@ checks.
      - Both run on the ECO'd top, with the flat timing, clock, level-share, scan shift and hand-off
        checks.
      - ``make signoff`` (``eco-xcheck``, ``eco-check-floorplan`` and the other ECO checks)
+   * - G1
+     - The AXI budgets stay 1.2 ns against an ``axi_clk`` that falls from 2.222 to 2.0 ns, so AXI and
+       ``clk_axi`` paths lose 222 ps, and the synthesis-only AXI delay of 89 ps would be 111 ps too
+       kind at 1 GHz.
+     - serious
+     - Every figure derived from the period comes from ``CLOCK_PERIOD`` in the constraints (synthesis
+       AXI delay 200 ps, scan delays 400 ps, reset bound 1,000 ps), and the AXI port and clock-crossing
+       paths were read at placement and on the routed top.
+     - sign-off slack of ``rce_top_1ghz``; ``make grade-flat-timing``; specification, Speed grade 1 GHz,
+       Timing closure
+   * - G2
+     - Release 1.2 would keep about +8 ps flat at the slice 2 inputs and +36 ps inside the slice at
+       1 GHz, and the plan named no lever while it forbids RTL changes; it also gave the register-file
+       clock lead as 60 ps at SS where release 1.1 has 108.1 ps.
+     - serious
+     - The plan names the levers and the measured lead. Synthesis, placement, the trees and repair run
+       at 1.0 ns, the slice budgets were drawn again from flat timing (490, 10, 650 and −20 ps), and the
+       lead was read against the paths into and out of the register files and kept (75.5 ps at SS,
+       42.8 ps at FF). No path needed SLVT.
+     - placed and repaired timing within 5% of the period before routing; sign-off and ``make
+       grade-flat-timing grade-slice-budgets``; run record "Speed grade 1 GHz"
+   * - G3
+     - Spare flops behind a gate that is closed in function mode have no clock arrival, and the clock
+       check skipped registers without an arrival.
+     - serious
+     - Spare flops hang on the gated branch of the nearest register behind a load-enable gate, and the
+       clock check fails on any register without a clock arrival, in both modes.
+     - ``make clock-check-selftest`` (a netlist with an open clock pin); ``make grade-clock-check``
+   * - G4
+     - The clock transition limit had no value, and the clock check read the limit from the top's
+       function-mode constraints only, skipped shift mode and stopped at cell pins, so ``axi_clk``
+       was never read.
+     - serious
+     - 70 ps at SS on every clock-path pin, the ``axi_clk`` port included, at both levels, every corner
+       and both modes, each level held to its own constraints.
+     - ``make grade-clock-check``; ``make clock-check-selftest`` (fails on release 1.2's tree at 70 ps)
+   * - G5
+     - Spares could land in a channel and count in the shares, the flat-timing self-test matched
+       ``-period 1111``, each outline has one row step left, the plan's note on the divider in a joint
+       reset contradicted the specification, and the plan did not carry the hold floor of Q8.
+     - minor
+     - Spares stay out of the channels, shares are given with and without spares, the self-test halves
+       the period variable, the outlines are release 1.2's (no row added), the divider in a joint reset
+       behaves as the specification states (Clocking, Resets), and hold stays at least release 1.2's. Not accepted: the 1,000
+       Mpps goal stands, and the grade keeps ID 0x52434502.
+     - ``make grade-check-floorplan grade-level-shares grade-flat-timing-selftest grade-flat-timing``;
+       sign-off goals (outline, ``bench_mpps``)

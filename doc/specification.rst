@@ -1440,6 +1440,287 @@ verdict. They run inside the bench's existing runs, since sign-off allows twelve
      - an unprivileged peer read as the first access after each reset: one SLVERR, no op, and the
        entry as the reset left it
 
+Speed grade 1 GHz (release 1.3)
+===============================
+
+Release 1.3 implements the function of release 1.2 again at 1.0 GHz, as the levels ``rce_slice_1ghz``
+and ``rce_top_1ghz``. The RTL is ``rtl/`` with the ECO 1 patch applied (the copy that ``make
+eco-source`` writes), the testbench is the patched one run at 1.0 ns (``+period_ns=1.0``), and the
+latency stays 13 cycles. The ports, the top's pin edges and order, the floorplan plan, the 52% slice
+utilization, the corners, the uncertainties, the 5% OCV and the 100 MHz shift clock are those of
+release 1.2. The grade is built by the same flow scripts and constraints into folders of its own
+(``build/rce_slice_1ghz``, ``build/rce_top_1ghz``), with its settings given to make: ``CLOCK_PERIOD``
+(1000), ``CLOCK_TRANSITION`` (70), ``SPARE_CELLS`` (1) and ``HOLD_MARGIN`` (15). Without them the
+scripts build release 1.2 unchanged.
+
+Clock period and derived figures
+--------------------------------
+
+Each level's constraints take the period from ``CLOCK_PERIOD`` and derive the figures that follow from
+it. The sign-off configurations of the grade set the same variable through their modes. The absolute
+budgets of the statement of work stay as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - figure
+     - 900 MHz
+     - 1 GHz
+     - derivation
+   * - ``clk`` period
+     - 1111 ps
+     - 1000 ps
+     - ``CLOCK_PERIOD``
+   * - ``clk_axi`` and ``axi_clk`` period
+     - 2222 ps
+     - 2000 ps
+     - two ``clk`` periods (``-edges {1 2 5}``)
+   * - AXI time left inside the block
+     - 1022 ps
+     - 800 ps
+     - two periods less the 1.2 ns AXI budget
+   * - synthesis-only AXI delay against ``clk``
+     - 89 ps
+     - 200 ps
+     - 1200 ps less one period
+   * - scan port delays
+     - 445 ps
+     - 400 ps
+     - 40% of the period, rounded up
+   * - reset bound (``set_max_delay``)
+     - 1111 ps
+     - 1000 ps
+     - one period
+
+AXI and ``clk_axi`` paths therefore lose 222 ps against release 1.2, and ``clk`` paths 111 ps.
+
+Slice port budgets at 1 GHz
+---------------------------
+
+The slice budgets count from the mean clock arrival at the slice's port registers, as at 900 MHz
+(see Timing budgets), and the slice constraints hold one set for each period. The grade's set was
+drawn from flat timing of its first routed layouts, built with the 900 MHz budgets, by ``make
+grade-slice-budgets``.
+
+.. list-table:: Measured at the slice pins, first 1 GHz layouts (ps)
+   :header-rows: 1
+   :widths: 24 12 30 12 22
+
+   * - group
+     - setup (SS)
+     - at
+     - hold
+     - at
+   * - header inputs
+     - 456.5
+     - slice 0, ``hdr_data[65]``
+     - 30.0 (FF)
+     - slice 1, ``hdr_op[0]``
+   * - command inputs
+     - 416.9
+     - slice 3, ``cmd_data[83]``
+     - 22.2 (FF)
+     - slice 1, ``cmd_data[61]``
+   * - ``rst_n``
+     - 354.1
+     - slice 7
+     - 52.5 (FF)
+     - slice 6
+   * - result outputs
+     - 616.1
+     - slice 7, ``res_valid``
+     - −9.9 (SS)
+     - slice 4, ``res_data[90]``
+   * - ``cmd_credit``, ``ret_drop``
+     - 320.1
+     - slice 0, ``ret_drop``
+     - 2.1 (SS)
+     - slice 4, ``cmd_credit[0]``
+   * - ``ready``
+     - 532.2
+     - slice 5
+     - 11.8 (SS)
+     - slice 4
+
+The header inputs kept 8.5 ps of the 465 ps budget, as the plan expected of the slice 2 inputs. The
+spine's paths keep their absolute lengths when the period falls, so the setup figures barely move
+against 900 MHz, and the 111 ps that the period loses falls on the slice's side of every port.
+
+The setup margin covers the change of the top's paths from one layout to the next, which a budget
+must absorb in either direction. Between the layout that set the 900 MHz budgets and release 1.0's,
+the worst input moved by 22.3 ps (434.3 to 412.0 ps). The margin stays 30 ps, 3% of the period, and
+the hold margin 10 ps. Each budget is the worst figure of its ports with the margin, rounded to 5 ps
+against the slice.
+
+.. list-table:: Slice port budgets (``func``, ps)
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - budget
+     - 900 MHz
+     - 1 GHz
+     - set by (1 GHz)
+   * - input, max
+     - 465
+     - 490
+     - slice 0 ``hdr_data[65]``, 456.5 + 30
+   * - input, min
+     - 0
+     - 10
+     - slice 1 ``cmd_data[61]``, 22.2 − 10
+   * - output, max
+     - 710
+     - 650
+     - slice 7 ``res_valid``, 616.1 + 30
+   * - output, min
+     - −35
+     - −20
+     - slice 4 ``res_data[90]``, −9.9 − 10
+
+The slice keeps 510 ps for its input paths and 350 ps for its output paths at 1 GHz. The higher
+minimum input delay and output delay need fewer hold buffers at the slice's ports than at 900 MHz.
+
+Timing closure
+--------------
+
+Synthesis, placement, the clock trees and every repair run at the new period. The plan's levers were
+read against the worst paths of each level and of flat timing before any was used.
+
+- Slice. On the first layout the worst paths were the result outputs (+29.7 ps against the 900 MHz
+  output budget), each behind two hold buffers for the −35 ps minimum output delay. The new budgets
+  moved 60 ps of the output budget to the slice. The worst path into a register file is the peer
+  banks' read enable (+52.2 ps at SS) and the worst out of one is a read-data register (+507.9 ps);
+  hold at the register-file inputs is +29.2 ps at FF.
+- Register-file clock lead. The tree stage keeps its rule (two stages ahead of the register tree, a
+  third if the lead at FF falls within 5 ps of 30 ps), which gives a lead of 75.5 ps at SS and 42.8 ps
+  at FF on the grade's tree, against 108.1 and 56.7 ps in release 1.1. A larger lead would cost the
+  read-enable path, and a smaller one the +29.2 ps of hold at the register-file inputs, so it was not
+  moved.
+- Top. Placed with ideal clocks the worst path ran from a command credit counter of slice 7 to the
+  spent count (−110.3 ps), across the spine; the repair against the built tree took it to within
+  5% of the period before routing, and routing and the routed repair closed it. On the routed top the worst AXI input path (to a clock
+  gate's enable) keeps +144.6 ps at SS and the worst AXI output +291.9 ps. The worst path between the
+  clocks runs from ``clk_axi`` to an egress counter, at +60.7 ps.
+- Cell flavours. The repairs use RVT and LVT cells. No path needed SLVT, so its share stays 0% at
+  both levels. Registers that drive a register-file pin stay RVT (see Test).
+
+Clock transition
+----------------
+
+At 1 GHz every pin of every clock path is held to 70 ps at SS, at both levels: tree buffers and their
+inputs, clock gates, register and register-file clock pins, and the forwarded ``axi_clk`` port. Each
+level's constraints set the limit (``set_max_transition -clock_path``) in both modes, and the clock
+check measures it at every corner in both modes, each level against its own constraints. At 900 MHz
+the H-tree's quarter inputs read up to 81.8 ps and the ``axi_clk`` port 85.4 ps. The tree scripts
+build to the limit as follows.
+
+- H-tree. Each 125 um leg from the centre to a quarter point gets a repeater at its middle, and each
+  column gets a BUFx16f of its own two rows north of the mid line, which drives its two slice legs
+  and its local roots. A single quarter buffer had driven both columns' loads over 120 um.
+- ``axi_clk``. The port's output buffer, which placement sets in the spine about 100 um from the pin,
+  becomes a BUFx16f, and its net is held to M7.
+- Balancing. The delay buffers that hold a root back go ahead of the root, so that the root keeps
+  driving its own wire. Behind the divider's root a BUFx4 had driven the 100 um to the divider's gate
+  at 79.8 ps.
+- Slice. The register tree was already built to 55 ps, and its worst pin, a register-file clock
+  buffer, reads 63.1 ps at SS.
+
+The two added levels of the H-tree lengthen every tap path by the same amount, and the balancing
+delays the local roots to match.
+
+Spine gate trees
+----------------
+
+Each spine clock gate's local tree gets its root from the tree builder, a BUFx12f, even for a few
+registers. Under the grade's transition limit each root is then sized to its load before the
+balancing: the smallest RVT buffer (BUFx2, BUFx3, BUFx4, BUFx6f, BUFx8, BUFx12f) whose output and load
+pins stay within 80% of the limit at SS on placement parasitics, the rest being left to the routed
+wires. The divider's gate keeps its root, since the ``clk_axi`` balancing depends on its latency. On
+the grade's top 120 roots are BUFx2, 115 BUFx3 and 35 BUFx4.
+
+Hold
+----
+
+The slice's hold buffers of release 1.1 (6.00% of its cell area, 2,055 cells) were read on its
+routed layout before the grade's repairs were set. All but four come from the function mode's
+repairs, and the fast corner sets the count of every group.
+
+.. list-table:: Hold buffers of the release 1.1 slice by path
+   :header-rows: 1
+   :widths: 56 14 14
+
+   * - path
+     - cells
+     - share of cell area
+   * - scan hop, flop to the next flop's scan input
+     - 986
+     - 2.69%
+   * - input port to flop
+     - 639
+     - 2.07%
+   * - flop to output port
+     - 307
+     - 0.89%
+   * - flop to flop, functional
+     - 101
+     - 0.27%
+   * - scan ports
+     - 22
+     - 0.07%
+   * - register-file pins
+     - 0
+     - 0%
+
+No hold buffer sits on a register-file path, so the register-file clock lead prevents hold buffers
+rather than causing them. Almost every scan-hop buffer is on a hop between two clock gates' trees,
+since the chains are stitched by location, and the SDFH cell's scan input keeps a hold check in the
+function mode. The port groups follow the minimum port delays of 0 and −35 ps. The routed repairs
+also pad ends that already meet their margin (739 cells in the slice).
+
+The grade keeps the slice's repairs as they are, and its higher minimum port delays (10 and −20 ps)
+need fewer hold buffers at the slice's ports. The top's routed hold repair takes a 15 ps margin and
+pads only the ends under it (``HOLD_MARGIN``), as ECO 1's did. With the 3 ps margin of release 1.2
+the spine's paths came out at +10.3 ps flat, under release 1.2's +11.9 ps, and padding every end near
+a 13 ps margin took the top's hold buffers to 10.25% of its cell area. Sign-off reads the top about
+3 ps under the stage's own figure, hence 15 ps. The repair's session holds both corners, and there a
+``clk_axi`` register takes the slow corner's latency up to the divider at the fast corner too, so a
+hold path from ``clk_axi`` to ``clk`` looks longer to the repair than to sign-off, which times one
+corner at a time. Such a scan hop (from ``u_axi_regs.error_count[23]`` into a merge station) keeps
++10.6 ps at FF at the top alone whatever the margin, 0.6 ps under release 1.2's +11.2 ps. Hold stays
+above the 3 ps repair margin everywhere.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only changes, in 12 clusters a level. Each cluster holds
+three NAND2x1, three NOR2x1, two AO21x1, two OA21x2, three INVx2, two BUFx2, one AO22x1 and two SDFHx1,
+with four TIELOx1 that tie every input low, ten inputs to a tie at most. ASAP7 has no multiplexer
+cell, so the multiplexer is the AO22 with a spare inverter on its select. A cluster has 22 cells, so
+a level has 264, 1.57% of the slice's cells and 1.21% of the top's on the grade's layouts.
+
+The flow places the clusters after the first global placement, before the scan chains are stitched.
+In the slice the points form a grid of four columns and three rows over the core above the peer row,
+and a point that falls on a register file moves north of it. At the top the points are spread along
+the spine band in two staggered rows, one cluster for each twelfth of its length, so none lies in a
+channel or over a slice. The cells return to their points before legalization, the repairs leave
+the gates, ties and tie nets alone, and the flops stay free for the tree builder.
+
+A spare flop takes its data input from a tie, its scan enable from ``scan_en`` and its place on a
+chain by location like every other flop. Its clock is the gated net of the nearest register behind a
+load-enable gate, so the tree builder balances it on that gate's branch and it sees an edge only
+while the gate is open. A gate that clocks other gates, such as the ``clk_axi`` divider's, is passed
+over. A metal change can move a spare flop's clock pin to another branch.
+
+The spares are not in the RTL. Sign-off's equivalence check could not decide spare flops that have
+no counterpart in the synthesized netlist, so the grade proves its final netlist against the
+synthesized one with the placed spares added (``scripts/spare_netlist.py``), each spare flop on the
+output of the same gate. The floorplan check counts the spares of each region (the slice's
+quadrants, the spine's columns) and fails on a region without them, a spare in a channel or off the
+spine band, a share outside 1% to 2%, a cluster short of its mix and a spare flop off the chains. The
+level shares are given with and without spares, and the hand-off set lists every spare with its
+place.
+
 Reference model and directed cases
 ==================================
 
