@@ -5,12 +5,13 @@ Hubnerite-RCE integration notes
 ``rce_top`` is a hard block of 498.96 x 230.31 um with its header and command ports on the west
 edge, its result ports on the east edge, and clock, resets, AXI4-Lite and scan on the south edge.
 The port behaviour is specified in the interface document. These notes collect what the chip around
-it and the software that drives it must do.
+it and the software that drives it must do. Release 1.3 is the same block at 1.0 GHz, with the same
+outline, pins and pin order, and the notes give its figures where they differ.
 
 Clocks
 ======
 
-The block takes ``clk`` (1.111 ns) at the centre of the south edge and divides it by two inside for
+The block takes ``clk`` (1.111 ns, or 1.000 ns in release 1.3) at the centre of the south edge and divides it by two inside for
 the AXI domain. The divided clock leaves on ``axi_clk``, and the AXI master must be clocked from that
 pin. The AXI input and output budgets (1.2 ns) count from ``axi_clk``, so the master and its wires
 must be timed against it rather than against a clock divided elsewhere. ``axi_clk`` has no edges
@@ -57,13 +58,16 @@ own tree places at that arrival. The chip must meet them at the block's pins.
      - 0
      - ``axi_clk``
    * - ``scan_en``, ``scan_in``, ``scan_out`` in ``func``
-     - 445 ps (40% of the period)
+     - 445 ps, 400 ps in release 1.3 (40% of the period)
      - 0
      - ``clk``
    * - every port in ``shift`` (``clk`` at 10 ns)
      - 4.0 ns (40% of the period)
      - 0
      - ``clk``, ``axi_clk`` for ``axi_*``
+
+The other budgets are the same in release 1.3, so the AXI master and its wires have 800 ps of the
+2.0 ns ``axi_clk`` period inside the block rather than 1,022 ps, and the chip's side keeps its 1.2 ns.
 
 ``rst_n`` and ``axi_rst_n`` have no budget at the pins. Inside the block their wire to the first
 synchronizer stage is bounded to one ``clk`` period and is not checked for hold.
@@ -185,11 +189,28 @@ takes 2,406 shift cycles. Every clock gate opens with ``scan_en``, so the
 AXI domain shifts with the rest. In the RTL ``scan_out`` is tied to zero and the chains are stitched
 by the flow.
 
+Spare cells
+===========
+
+Release 1.3 carries spare cells for metal-only changes at both levels: 264 in each slice and 264 in
+the spine, in clusters of three NAND2x1, three NOR2x1, two AO21x1, two OA21x2, three INVx2, two BUFx2,
+one AO22x1 (the multiplexer, with a spare inverter on its select) and two SDFHx1, with four TIELOx1
+that hold every input low. Their names start with ``spare_`` and name the cluster and the kind
+(``spare_c02_nand2_1``), and each level's spare list gives every spare's cell, place, orientation and
+region. A change reconnects a spare's inputs from its tie net (``spare_<cluster>_low_<n>``) and its
+output, in metal only. The spare flops are on the scan chains and clocked from the gated branch of a
+nearby register, so a change that uses one as a register keeps its chain and may move its clock pin to
+another branch. Release 1.2 has no spares.
+
 Hand-off set
 ============
 
 ``make handoff`` builds both levels from the checkout and lists the files of the set in
-``build/handoff/manifest.tsv``. For release 1.2, ``make eco-handoff`` lists the same set with the
+``build/handoff/manifest.tsv``. For release 1.3, ``make grade-handoff`` lists the same set from
+``build/rce_slice_1ghz/`` and ``build/rce_top_1ghz/`` in ``build/grade_checks/handoff/manifest.tsv``,
+with the spare list of each level (``rce_slice_spares.tsv``, ``rce_top_spares.tsv``) beside it; its
+files have the same names, and its constraints are those below read with ``CLOCK_PERIOD=1000`` and
+``CLOCK_TRANSITION=70`` in the environment. For release 1.2, ``make eco-handoff`` lists the same set with the
 ECO'd top from ``build/rce_top_eco1/`` in ``build/rce_top_eco1/handoff/manifest.tsv``. Its slice
 files are those of release 1.1, and the top's files have the same names and ports. The slice is built first, so that the top reads the routed slice's
 views rather than the stand-ins its stages use while those are missing. The files stay where the flow

@@ -28,7 +28,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.111 ns
+     - core clock, 1.111 ns (release 1.3: 1.000 ns)
    * - ``rst_n``
      - in
      - 1
@@ -88,7 +88,7 @@ Ports
      - out
      - 1
      -
-     - AXI clock (``clk_axi``, 2.222 ns), which must clock the AXI master
+     - AXI clock (``clk_axi``, 2.222 ns; release 1.3: 2.000 ns), which must clock the AXI master
    * - ``axi_awvalid``, ``axi_awready``
      - in, out
      - 1, 1
@@ -472,11 +472,14 @@ that read. Reads of the register half are served without privilege in both relea
 AWPROT[0] = 1 in both. In release 1.1 ``axi_arprot[0]`` is ignored, and an unprivileged peer read is
 served like a privileged one.
 
+Release 1.3 is release 1.2 at 1.0 GHz. Its ports, registers, responses and cycle counts are release
+1.2's, and ID reads 0x52434502. Only the clock periods and the times that follow from them differ.
+
 Worst-case response time of a peer op
 -------------------------------------
 
 The time from the handshake edge *A* of a peer read or write to ``axi_bvalid`` or ``axi_rvalid``
-is at most 28 ``clk`` cycles, which is 14 ``axi_clk`` cycles or 31.1 ns, provided ``hdr_online`` is
+is at most 28 ``clk`` cycles, which is 14 ``axi_clk`` cycles or 31.1 ns (28.0 ns in release 1.3), provided ``hdr_online`` is
 high and the link keeps to its credits. It is made up as follows.
 
 .. list-table::
@@ -565,7 +568,8 @@ Joint reset
 -----------
 
 With both resets low the engine does both of the above and also clears the slice field of every
-context. ``axi_clk`` has no edges while both are low, so that it never runs faster than 2.222 ns.
+context. ``axi_clk`` has no edges while both are low, so that it never runs faster than two ``clk``
+periods (2.222 ns, or 2.000 ns in release 1.3).
 After either reset rises, ``axi_clk`` starts again, and the AXI domain stays in reset for four more
 ``axi_clk`` edges and for as long as ``axi_rst_n`` is low.
 
