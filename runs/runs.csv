@@ -43,3 +43,11 @@ eco1_register_name,rce_top_eco1,final + sign-off parasitics FAIL: the new regist
 eco1_chain_behind,rce_top_eco1,final + sign-off slack: new register behind ar_prot[1] on its chain; hold 10.9 ps on the new hop,0.1172,0.0,0.0109,,0,2818.6,runs/rce_top_eco1.rst
 eco1_chain_ahead,rce_top_eco1,final + whole sign-off PASS with --record (register ahead of ar_prot[1]; 13 cells added; 34 nets rerouted; 112.07 mW),0.1172,0.0,0.0112,,0,2818.6,runs/rce_top_eco1.rst
 release_1_2,all three,"make release on a clean clone of 42f08b8 with default threads: SIGNOFF PASS at rce_slice, rce_top and rce_top_eco1 under --release; own checks pass; base DEF and GDS equal to release 1.1",0.1475 slice / 0.1172 top / 0.1172 eco,0.0,0.0116 slice / 0.0112 top / 0.0112 eco,,0,2787.0 slice / 2817.3 top / 2818.6 eco,runs/release_1_2.rst
+grade_period_only,rce_slice_1ghz,final (CLOCK_PERIOD 1000 alone; flow figures),0.0297,0.0,0.0047,,0,2796.6,runs/speed_grade_1ghz.rst
+grade_period_only_top,rce_top_1ghz,final (CLOCK_PERIOD 1000 alone; flow figures),0.0290,0.0,0.0033,,0,,runs/speed_grade_1ghz.rst
+grade_spares_limit,rce_top_1ghz,final (spares; transition limit set; trees as in release 1.2; axi_clk at 113.9 ps; flow figures with the scan enable free),-0.0125,,0.0109,,0,,runs/speed_grade_1ghz.rst
+grade_slice_budgets,rce_slice_1ghz,final (budgets 490/10/650/-20; spares; flow figures),0.0522,0.0,0.0131,,0,2814.8,runs/speed_grade_1ghz.rst
+grade_slice_signoff,rce_slice_1ghz,sign-off: every check passed but record (no row yet); equiv with the spare netlist,0.0560,0.0,0.0122,,0,2809.4,runs/speed_grade_1ghz.rst
+grade_top_hold13,rce_top_1ghz,final (hold margin 13 ps padding every end near it; hold buffers 10.25%),,,,,0,,runs/speed_grade_1ghz.rst
+grade_top_hold12,rce_top_1ghz,final + sign-off: every check passed but levels (slice report); hold 9.3 ps at a scan input port; hold buffers 5.14%,0.0612,0.0,0.0093,,0,2705.2,runs/speed_grade_1ghz.rst
+grade_top_hold15,rce_top_1ghz,final + sign-off slack only: hold 10.6 ps on a clk_axi-to-clk scan hop; hold buffers 5.57%,0.0612,0.0,0.0106,,0,2717.4,runs/speed_grade_1ghz.rst
