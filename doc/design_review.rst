@@ -272,8 +272,8 @@ checks.
      - Read on the release 1.1 slice before the grade's repairs were set: 986 of the 2,055 cells sit on
        scan hops between two gates' trees, 946 on the port paths of the 0 and −35 ps minimum port
        delays, none on a register-file path, and the routed repairs pad ends that meet their margin
-       (specification, Speed grade 1 GHz, Hold). The grade's port budgets (10 and −20 ps) take cells
-       off the ports, and the top pads only the ends under its margin.
+       (specification, Speed grade 1 GHz, Hold). The grade's minimum input delay (10 ps) takes cells
+       off the inputs, and the top pads only the ends under its margin.
      - ``make grade-level-shares`` (with and without spares); run record "Speed grade 1 GHz"
    * - Q13
      - The constraints set no transition limit on clock paths, and some clock buffers read over 60 ps
@@ -364,7 +364,7 @@ checks.
        clock lead as 60 ps at SS where release 1.1 has 108.1 ps.
      - serious
      - The plan names the levers and the measured lead. Synthesis, placement, the trees and repair run
-       at 1.0 ns, the slice budgets were drawn again from flat timing (490, 10, 650 and −20 ps), and the
+       at 1.0 ns, the slice budgets were drawn again from flat timing (490, 10, 650 and −40 ps), and the
        lead was read against the paths into and out of the register files and kept (75.5 ps at SS,
        42.8 ps at FF). No path needed SLVT.
      - placed and repaired timing within 5% of the period before routing; sign-off and ``make

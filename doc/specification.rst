@@ -1575,11 +1575,15 @@ against the slice.
      - slice 7 ``res_valid``, 616.1 + 30
    * - output, min
      - −35
-     - −20
-     - slice 4 ``res_data[90]``, −9.9 − 10
+     - −40
+     - slice 6 ``res_data[83]``, −25.6 − 10, on the final top
 
-The slice keeps 510 ps for its input paths and 350 ps for its output paths at 1 GHz. The higher
-minimum input delay and output delay need fewer hold buffers at the slice's ports than at 900 MHz.
+The slice keeps 510 ps for its input paths and 350 ps for its output paths at 1 GHz. The minimum
+output delay was first drawn as −20 ps (slice 4 ``res_data[90]``, −9.9 − 10). The top's routed hold
+repair then came to pad only the ends under its margin (see Hold), which left the merge stations
+needing 25.6 ps of hold after the slice's result pins at SS, so it was drawn again from flat timing of
+the final top. The higher minimum input delay needs fewer hold buffers at the slice's inputs than at
+900 MHz.
 
 Timing closure
 --------------
@@ -1678,8 +1682,8 @@ since the chains are stitched by location, and the SDFH cell's scan input keeps 
 function mode. The port groups follow the minimum port delays of 0 and −35 ps. The routed repairs
 also pad ends that already meet their margin (739 cells in the slice).
 
-The grade keeps the slice's repairs as they are, and its higher minimum port delays (10 and −20 ps)
-need fewer hold buffers at the slice's ports. The top's routed hold repair takes a 15 ps margin and
+The grade keeps the slice's repairs as they are, and its higher minimum input delay (10 ps) needs
+fewer hold buffers at the slice's inputs. The top's routed hold repair takes a 15 ps margin and
 pads only the ends under it (``HOLD_MARGIN``), as ECO 1's did. With the 3 ps margin of release 1.2
 the spine's paths came out at +10.3 ps flat, under release 1.2's +11.9 ps, and padding every end near
 a 13 ps margin took the top's hold buffers to 10.25% of its cell area. Sign-off reads the top about
