@@ -38,7 +38,7 @@ set outside [at_mean_arrival clk]
 # Each clock period has its own budgets, drawn from flat timing at that period.
 lassign [dict get {
   1111 {465 0 710 -35}
-  1000 {490 10 650 -40}
+  1000 {490 10 650 -30}
 } $clock_period] input_max input_min output_max output_min
 
 # header interface

@@ -364,7 +364,7 @@ checks.
        clock lead as 60 ps at SS where release 1.1 has 108.1 ps.
      - serious
      - The plan names the levers and the measured lead. Synthesis, placement, the trees and repair run
-       at 1.0 ns, the slice budgets were drawn again from flat timing (490, 10, 650 and −40 ps), and the
+       at 1.0 ns, the slice budgets were drawn again from flat timing (490, 10, 650 and −30 ps), and the
        lead was read against the paths into and out of the register files and kept (75.5 ps at SS,
        42.8 ps at FF). No path needed SLVT.
      - placed and repaired timing within 5% of the period before routing; sign-off and ``make

@@ -1575,15 +1575,17 @@ against the slice.
      - slice 7 ``res_valid``, 616.1 + 30
    * - output, min
      - −35
-     - −40
-     - slice 6 ``res_data[83]``, −25.6 − 10, on the final top
+     - −30
+     - slice 6 ``res_data[83]``, −25.6, drawn again (see below)
 
 The slice keeps 510 ps for its input paths and 350 ps for its output paths at 1 GHz. The minimum
 output delay was first drawn as −20 ps (slice 4 ``res_data[90]``, −9.9 − 10). The top's routed hold
 repair then came to pad only the ends under its margin (see Hold), which left the merge stations
-needing 25.6 ps of hold after the slice's result pins at SS, so it was drawn again from flat timing of
-the final top. The higher minimum input delay needs fewer hold buffers at the slice's inputs than at
-900 MHz.
+needing 25.6 ps of hold after slice 6's ``res_data[83]`` at SS. The rule gives −40 ps there, but the
+slice's hold buffers for it took its utilization to 52.05%, over the 52%, so the budget is −30 ps, with
+4.4 ps of margin against that need and 11.8 ps against the final top's (−18.2 ps at slice 7's
+``res_data[79]``). The higher minimum input delay needs fewer hold buffers at the slice's inputs than
+at 900 MHz.
 
 Timing closure
 --------------

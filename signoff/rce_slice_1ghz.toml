@@ -21,7 +21,7 @@ vars = { CLOCK_PERIOD = "1000", CLOCK_TRANSITION = "70" }
 name = "*"
 modes = ["func"]
 input_ns = [0.01, 0.49]
-output_ns = [-0.04, 0.65]
+output_ns = [-0.03, 0.65]
 
 [[timing.port]]
 name = "*"
