@@ -15,18 +15,18 @@ rce_slice,timed_endpoints,20690
 rce_slice,wire_length_um,123023
 rce_slice_1ghz,bench_latency_cycles,13
 rce_slice_1ghz,bench_mpps,1000
-rce_slice_1ghz,cell_area_um2,2809.39
+rce_slice_1ghz,cell_area_um2,2816.29
 rce_slice_1ghz,core_area_um2,10510.7
 rce_slice_1ghz,die_area_um2,11331.8
 rce_slice_1ghz,excepted_endpoints,0
 rce_slice_1ghz,exceptions,2
-rce_slice_1ghz,hold_slack_ns,0.012189
+rce_slice_1ghz,hold_slack_ns,0.013247
 rce_slice_1ghz,period_ns,1
-rce_slice_1ghz,power_mw,14.7159
-rce_slice_1ghz,setup_slack_ns,0.056006
+rce_slice_1ghz,power_mw,14.7135
+rce_slice_1ghz,setup_slack_ns,0.057015
 rce_slice_1ghz,synth_cells,13492
 rce_slice_1ghz,timed_endpoints,20738
-rce_slice_1ghz,wire_length_um,122382
+rce_slice_1ghz,wire_length_um,122499
 rce_top,bench_latency_cycles,13
 rce_top,bench_mpps,900.1
 rce_top,cell_area_um2,2817.28
@@ -44,19 +44,19 @@ rce_top,timed_endpoints,16340
 rce_top,wire_length_um,268781
 rce_top_1ghz,bench_latency_cycles,13
 rce_top_1ghz,bench_mpps,1000
-rce_top_1ghz,cell_area_um2,2705.19
+rce_top_1ghz,cell_area_um2,2795.99
 rce_top_1ghz,core_area_um2,109411
 rce_top_1ghz,die_area_um2,114915
 rce_top_1ghz,excepted_endpoints,8
 rce_top_1ghz,exceptions,6
-rce_top_1ghz,hold_slack_ns,0.009291
+rce_top_1ghz,hold_slack_ns,0.011546
 rce_top_1ghz,max_delays_ns,1
 rce_top_1ghz,period_ns,1
 rce_top_1ghz,power_mw,124.413
-rce_top_1ghz,setup_slack_ns,0.061223
-rce_top_1ghz,synth_cells,10273
-rce_top_1ghz,timed_endpoints,16392
-rce_top_1ghz,wire_length_um,273208
+rce_top_1ghz,setup_slack_ns,0.069821
+rce_top_1ghz,synth_cells,10306
+rce_top_1ghz,timed_endpoints,16398
+rce_top_1ghz,wire_length_um,274147
 rce_top_eco1,bench_latency_cycles,13
 rce_top_eco1,bench_mpps,900.1
 rce_top_eco1,cell_area_um2,2818.56
