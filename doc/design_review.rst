@@ -290,7 +290,7 @@ checks.
        not downsized.
      - note
      - In the grade each gate's root is sized to its load, the smallest buffer within 80% of the
-       transition limit: 120 BUFx2, 115 BUFx3 and 35 BUFx4 in place of BUFx12f. Paths are not
+       transition limit: 123 BUFx2, 110 BUFx3, 38 BUFx4 and 2 BUFx6f in place of BUFx12f. Paths are not
        downsized.
      - sign-off's power check on the grade's top, with and without the sizing (run record "Speed
        grade 1 GHz")
@@ -365,8 +365,8 @@ checks.
      - serious
      - The plan names the levers and the measured lead. Synthesis, placement, the trees and repair run
        at 1.0 ns, the slice budgets were drawn again from flat timing (490, 10, 650 and −30 ps), and the
-       lead was read against the paths into and out of the register files and kept (75.5 ps at SS,
-       42.8 ps at FF). No path needed SLVT.
+       lead was read against the paths into and out of the register files and kept (75.2 ps at SS,
+       42.5 ps at FF). No path needed SLVT.
      - placed and repaired timing within 5% of the period before routing; sign-off and ``make
        grade-flat-timing grade-slice-budgets``; run record "Speed grade 1 GHz"
    * - G3

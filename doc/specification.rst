@@ -1596,18 +1596,18 @@ read against the worst paths of each level and of flat timing before any was use
 - Slice. On the first layout the worst paths were the result outputs (+29.7 ps against the 900 MHz
   output budget), each behind two hold buffers for the −35 ps minimum output delay. The new budgets
   moved 60 ps of the output budget to the slice. The worst path into a register file is the peer
-  banks' read enable (+52.2 ps at SS) and the worst out of one is a read-data register (+507.9 ps);
-  hold at the register-file inputs is +29.2 ps at FF.
+  banks' read enable (+53.8 ps at SS) and the worst out of one is a read-data register (+515.5 ps);
+  hold at the register-file inputs is +29.1 ps at FF.
 - Register-file clock lead. The tree stage keeps its rule (two stages ahead of the register tree, a
-  third if the lead at FF falls within 5 ps of 30 ps), which gives a lead of 75.5 ps at SS and 42.8 ps
+  third if the lead at FF falls within 5 ps of 30 ps), which gives a lead of 75.2 ps at SS and 42.5 ps
   at FF on the grade's tree, against 108.1 and 56.7 ps in release 1.1. A larger lead would cost the
-  read-enable path, and a smaller one the +29.2 ps of hold at the register-file inputs, so it was not
+  read-enable path, and a smaller one the +29.1 ps of hold at the register-file inputs, so it was not
   moved.
 - Top. Placed with ideal clocks the worst path ran from a command credit counter of slice 7 to the
   spent count (−110.3 ps), across the spine; the repair against the built tree took it to within
   5% of the period before routing, and routing and the routed repair closed it. On the routed top the worst AXI input path (to a clock
-  gate's enable) keeps +144.6 ps at SS and the worst AXI output +291.9 ps. The worst path between the
-  clocks runs from ``clk_axi`` to an egress counter, at +60.7 ps.
+  gate's enable) keeps +182.3 ps at SS and the worst AXI output +211.1 ps. The worst path between the
+  clocks runs from ``clk_axi`` to an egress counter, at +57.2 ps.
 - Cell flavours. The repairs use RVT and LVT cells. No path needed SLVT, so its share stays 0% at
   both levels. Registers that drive a register-file pin stay RVT (see Test).
 
@@ -1643,7 +1643,7 @@ registers. Under the grade's transition limit each root is then sized to its loa
 balancing: the smallest RVT buffer (BUFx2, BUFx3, BUFx4, BUFx6f, BUFx8, BUFx12f) whose output and load
 pins stay within 80% of the limit at SS on placement parasitics, the rest being left to the routed
 wires. The divider's gate keeps its root, since the ``clk_axi`` balancing depends on its latency. On
-the grade's top 120 roots are BUFx2, 115 BUFx3 and 35 BUFx4.
+the grade's top 123 roots are BUFx2, 110 BUFx3, 38 BUFx4 and 2 BUFx6f.
 
 Hold
 ----
@@ -1692,9 +1692,10 @@ a 13 ps margin took the top's hold buffers to 10.25% of its cell area. Sign-off 
 3 ps under the stage's own figure, hence 15 ps. The repair's session holds both corners, and there a
 ``clk_axi`` register takes the slow corner's latency up to the divider at the fast corner too, so a
 hold path from ``clk_axi`` to ``clk`` looks longer to the repair than to sign-off, which times one
-corner at a time. Such a scan hop (from ``u_axi_regs.error_count[23]`` into a merge station) keeps
-+10.6 ps at FF at the top alone whatever the margin, 0.6 ps under release 1.2's +11.2 ps. Hold stays
-above the 3 ps repair margin everywhere.
+corner at a time. On one layout such a scan hop (from ``u_axi_regs.error_count[23]`` into a merge
+station) kept +10.6 ps at FF at the top alone whatever the margin. On the final layouts the top alone
+keeps +11.5 ps (``u_ctx_table.table_rst_n`` to ``u_clock_div.table_rst_n``, also from ``clk_axi`` to
+``clk``) and flat timing +13.5 ps, both at least release 1.2's.
 
 Spare cells
 -----------
