@@ -1,14 +1,76 @@
 ==========================
-Hubnerite-RCE release 1.2
+Hubnerite-RCE release 1.3
 ==========================
 
 Hubnerite-RCE is the receive context engine of one 400G NIC port. It checks each packet header
 against its connection's receive window and matches accepted headers against posted receives, at
-one header per cycle at 900 MHz and a fixed latency of 13 cycles. It is built in ASAP7 as the hard
-block ``rce_top``, 498.96 x 230.31 um, with eight hardened slices (``rce_slice``) on a spine.
-Release 1.2 is release 1.1 with one functional change, ECO 1, made on the routed and signed-off top.
-Release 1.1 is release 1.0 with the power of its clock networks recovered, at the RTL, clock, targets
-and testbench of release 1.0.
+one header per cycle and a fixed latency of 13 cycles. It is built in ASAP7 as the hard block
+``rce_top``, 498.96 x 230.31 um, with eight hardened slices (``rce_slice``) on a spine. Release 1.3 is
+the 1 GHz speed grade of release 1.2, the levels ``rce_slice_1ghz`` and ``rce_top_1ghz``. Release 1.2
+is release 1.1 with one functional change, ECO 1, made on the routed and signed-off top, and release
+1.1 is release 1.0 with the power of its clock networks recovered.
+
+What changed in 1.3
+===================
+
+Release 1.3 implements the function of release 1.2 again at 1.000 ns (1,000 Mpps). The RTL is
+``rtl/`` with the ECO 1 patch, the testbench is the patched one at 1.0 ns, and the ports, pin edges and
+order, outlines, floorplan, utilization and latency are release 1.2's. The same flow scripts and
+constraints build it into folders of its own with four settings, and build release 1.2 unchanged
+without them.
+
+* Period. The constraints take the period from ``CLOCK_PERIOD`` and derive the synthesis-only AXI
+  delay (200 ps), the scan port delays (400 ps) and the reset bound (1,000 ps) from it. Synthesis,
+  placement, the trees and every repair run at 1.000 ns.
+* Slice budgets. The slice's port budgets were drawn again from flat timing of the grade's first
+  and final layouts, with the same 30 ps setup and 10 ps hold margins: 490 ps and 10 ps in, 650 ps
+  and −30 ps out (465, 0, 710 and −35 ps at 900 MHz).
+* Clock transitions. ``CLOCK_TRANSITION`` holds every clock-path pin of both levels to 70 ps in both
+  modes. The H-tree has a repeater on each long leg and a buffer for each column, the ``axi_clk``
+  port buffer is a BUFx16f on M7, and the balancing's delay buffers go ahead of the roots. The
+  clock check measures every clock-path pin, forwarded ports included, at every corner in both modes,
+  and fails on a register without a clock arrival.
+* Gate tree roots. Each spine gate's tree root is sized to its load (123 BUFx2, 110 BUFx3, 38 BUFx4
+  and 2 BUFx6f in place of BUFx12f), which saves about 0.25 mW.
+* Spare cells. Each level carries 264 spares in 12 clusters for metal-only changes: NAND2, NOR2,
+  AO21, OA21, inverters, buffers, an AO22 as the multiplexer and two scan flops a cluster, inputs tied
+  low. Spare flops are on the scan chains and on gated branches. Equivalence is proved against the
+  synthesized netlist with the placed spares added, and the floorplan check, level shares and
+  hand-off set cover them.
+* Hold. The top's routed hold repair takes a 15 ps margin and pads only the ends under it. The
+  slice's hold buffers of release 1.1 were read first (specification, Speed grade 1 GHz, Hold).
+* Make. The top's, the ECO's and the grade's stages are redone when their inputs' content changes,
+  not their dates. ``make release`` signs off release 1.3 and checks release 1.2's layout checksums;
+  ``make release-1.2`` signs off release 1.2.
+
+.. list-table:: Release 1.3 against 1.2 (sign-off of each level, flat timing, own checks)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - 1.2, 900 MHz
+     - 1.3, 1 GHz
+   * - setup slack SS: slice, top alone, flat
+     - +147.5, +117.2, +119.0 ps
+     - +57.0, +69.8, +57.4 ps
+   * - hold slack FF: slice, top alone, flat
+     - +11.6, +11.2, +11.9 ps
+     - +13.2, +11.5, +13.5 ps
+   * - power, block (workload at TT)
+     - 112.07 mW
+     - 124.60 mW
+   * - cells: slice, top (spares included)
+     - 16,615, 20,586
+     - 16,804, 20,884
+   * - hold buffers: slice, top
+     - 6.00%, 6.64%
+     - 5.99%, 5.11%
+   * - worst clock-path transition at SS: top, slice
+     - 85.4 ps, 63.5 ps
+     - 58.3 ps, 64.3 ps
+   * - insertion SS: ``clk``, ``clk_axi``
+     - 507.4, 509.2 ps
+     - 522.8, 532.2 ps
 
 What changed in 1.2
 ===================
@@ -151,7 +213,12 @@ Contents
    * - ECO 1
      - ``eco/``, ``flow/rce_top_eco1/``
      - patches of the RTL, testbench and reference model for release 1.2, and the ECO stage on the
-       routed top (``make eco-gds eco-views``)
+       routed top (``make eco-gds eco-views``); the patched copy is also the source of release 1.3
+   * - speed grade 1 GHz
+     - ``mk/grade.mk``, ``signoff/*_1ghz.toml``, ``designs/*_1ghz.json``
+     - release 1.3: the flow and constraints of release 1.2 run with the grade's settings into
+       ``build/rce_slice_1ghz/`` and ``build/rce_top_1ghz/`` (``make grade-layout``), with their
+       sign-off configurations on the grade's locked limits
    * - reference model and cases
      - ``model/``, ``tests/cases/``
      - Python reference model, directed cases with their expected results, Murphi models of the
@@ -165,9 +232,10 @@ Contents
      - both levels from synthesis to GDS: floorplan, power grid, scan, placement, clock tree,
        routing, ECO, fill and GDS merge. The tool of each step is listed in ``tools/README.rst``.
    * - hand-off views
-     - ``make handoff``
+     - ``make grade-handoff``, ``make handoff``
      - GDS, LEF abstract, Liberty views at three corners, netlist, parasitics and constraints of
-       each level, with a manifest of the set (integration notes, section Hand-off set)
+       each level, with a manifest of the set and, for release 1.3, the spare lists (integration
+       notes, section Hand-off set)
    * - sign-off configuration
      - ``signoff/``
      - configuration and locked limits of each level and of the ECO'd top, the top's bump file, and
@@ -176,8 +244,9 @@ Contents
      - ``scripts/``, ``mk/``
      - flat timing with a boundary summary of each slice, clock check, slice port budgets,
        floorplan check, level shares, scan shift simulation, a four-state reset check, the
-       hand-off manifest, the GDS repeat check and the mutant proofs, each with a self-test, all
-       run by ``make signoff`` and ``make release``
+       four-state bench, the hand-off manifest, the GDS repeat check, the mutant proofs and the
+       slice's equivalence proof, each with a self-test, run on release 1.3 by ``make
+       grade-signoff`` and ``make release`` and on release 1.2 by ``make signoff``
    * - mutant proofs
      - ``formal/``, ``mk/mutants.mk``
      - proofs that the surviving mutants are equivalent under the interface's legal-use rules
@@ -188,6 +257,18 @@ Contents
 
 Main figures
 ============
+
+Release 1.3's figures come from ``make release`` on a clean clone (run record "Release 1.3"), which
+built both grade levels, signed them off under the release bars, ran every check of the project's own
+on them, and rebuilt release 1.2's layouts against their checksums. The README's tables give them
+beside release 1.2's. The run was on a clean clone of commit 16e9340 from an
+empty build folder and took 2 h 34 min; it gave SIGNOFF PASS at ``rce_slice_1ghz`` (29 checks passed)
+and ``rce_top_1ghz`` (30 passed), both record checks included, and its last line reads
+``grade-release: release 1.3 signed off, release 1.2 rebuilt unchanged``. The grade's final DEF and GDS
+checksums are kept with the run record, for the next release to check.
+
+Release 1.2
+-----------
 
 The figures come from ``make release`` on a clean clone of commit 42f08b8 (run record "Release
 1.2"), which rebuilt both levels and ECO 1 with the default thread counts, ran the sign-off command on
@@ -263,7 +344,8 @@ Known limitations
   and counts each macro at the specified 1.2 or 1.0 mW. They are abstracts only, with no GDS
   layout, so the block's GDS holds them as empty cells. Macro timing, macro hold and every power
   and IR figure are estimates. Their clock pins are half of a slice's free-running clock load.
-* Of the block's 112.07 mW, 92.8 mW is the register files' fixed estimate.
+* Of the block's 112.07 mW in release 1.2, 92.8 mW is the register files' fixed estimate, and in
+  release 1.3 103.2 mW (1.334 and 1.112 mW a macro at 1 GHz).
 * The slices came out at about 16,600 cells and the block at about 153,000, against estimates of
   24,000 and 204,000. The match array is already at the deepest depth that the specification
   allows (36), and no logic was added to reach the estimate.
@@ -276,14 +358,16 @@ Known limitations
 Open items
 ==========
 
-``signoff/pending`` is empty, and the release bars passed at both levels and on the ECO'd top.
+``signoff/pending`` is empty. The README lists what release 1.3 leaves open: the slice's minimum
+output delay set under the budget rule's figure for utilization, the hold repair's view of
+``clk_axi``-to-``clk`` paths, the estimated root saving and the slice's repairs that pad ends meeting
+their margin.
 
 * ECO 1 was to route only the nets that its edits touch. The router also moved the wires of eight
   untouched nets beside the new cells while it cleared ten M2 markers of its first pass (run record
   "Top: ECO 1"). Their pins are unchanged, and every check passed after it.
-* The clock paths have no transition limit (review row Q13), and the cause of the slice's rise in
-  hold buffers from release 1.0 to 1.1 has not been read (Q12). Neither was in the ECO's scope.
-* Each spine gate's local tree keeps its BUFx12f root (Q14).
+* Release 1.2 keeps its trees without a transition limit and its BUFx12f gate roots; release 1.3
+  closes review rows Q12 to Q14 for the grade.
 
 Release 1.0
 ===========
