@@ -290,8 +290,8 @@ checks.
        not downsized.
      - note
      - In the grade each gate's root is sized to its load, the smallest buffer within 80% of the
-       transition limit: 123 BUFx2, 110 BUFx3, 38 BUFx4 and 2 BUFx6f in place of BUFx12f. Paths are not
-       downsized.
+       transition limit: 123 BUFx2, 110 BUFx3, 38 BUFx4 and 2 BUFx6f in place of BUFx12f, which saves
+       0.32 mW of the spine's workload power (7.213 against 6.895 mW). Paths are not downsized.
      - sign-off's power check on the grade's top, with and without the sizing (run record "Speed
        grade 1 GHz")
    * - Q15

@@ -31,7 +31,8 @@ without them.
   clock check measures every clock-path pin, forwarded ports included, at every corner in both modes,
   and fails on a register without a clock arrival.
 * Gate tree roots. Each spine gate's tree root is sized to its load (123 BUFx2, 110 BUFx3, 38 BUFx4
-  and 2 BUFx6f in place of BUFx12f), which saves about 0.25 mW.
+  and 2 BUFx6f in place of BUFx12f), which saves 0.32 mW of the spine's workload power,
+  measured against the same top built with BUFx12f roots.
 * Spare cells. Each level carries 264 spares in 12 clusters for metal-only changes: NAND2, NOR2,
   AO21, OA21, inverters, buffers, an AO22 as the multiplexer and two scan flops a cluster, inputs tied
   low. Spare flops are on the scan chains and on gated branches. Equivalence is proved against the
@@ -360,8 +361,7 @@ Open items
 
 ``signoff/pending`` is empty. The README lists what release 1.3 leaves open: the slice's minimum
 output delay set under the budget rule's figure for utilization, the hold repair's view of
-``clk_axi``-to-``clk`` paths, the estimated root saving and the slice's repairs that pad ends meeting
-their margin.
+``clk_axi``-to-``clk`` paths and the slice's repairs that pad ends meeting their margin.
 
 * ECO 1 was to route only the nets that its edits touch. The router also moved the wires of eight
   untouched nets beside the new cells while it cleared ten M2 markers of its first pass (run record

@@ -52,3 +52,4 @@ grade_top_hold13,rce_top_1ghz,final (hold margin 13 ps padding every end near it
 grade_top_hold12,rce_top_1ghz,final + sign-off: every check passed but levels (slice report); hold 9.3 ps at a scan input port; hold buffers 5.14%,0.0612,0.0,0.0093,,0,2705.2,runs/speed_grade_1ghz.rst
 grade_top_hold15,rce_top_1ghz,final + sign-off slack only: hold 10.6 ps on a clk_axi-to-clk scan hop; hold buffers 5.57%,0.0612,0.0,0.0106,,0,2717.4,runs/speed_grade_1ghz.rst
 release_1_3,both grade levels,"make release on a clean clone of 16e9340 from an empty build folder (2 h 34 min): SIGNOFF PASS at rce_slice_1ghz and rce_top_1ghz under --release; every own check passes on the grade; release 1.2 DEF and GDS equal to their checksums",0.0570 slice / 0.0698 top,0.0,0.0132 slice / 0.0115 top,,0,2816.3 slice / 2796.0 top,runs/release_1_3.rst
+grade_top_roots_bufx12f,rce_top_1ghz,"final, scratch build with the gate-root sizing skipped (BUFx12f roots); sign-off --only power,slack: spine 7.213 mW against 6.895 mW sized",0.0641,0.0,0.0104,,,,runs/speed_grade_1ghz.rst

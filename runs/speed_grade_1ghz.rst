@@ -110,10 +110,51 @@ Sized to their loads before the balancing, the spine gate roots came out as 123 
 38 BUFx4 and 2 BUFx6f (RVT), in place of BUFx12f, on the final top. In sign-off's power check of that
 top on the workload run (TT), the 273 roots draw 0.351 mW, 0.098 mW of it internal and 0.253 mW
 switching. Release 1.2's 270 BUFx12f roots drew 0.543 mW at 900 MHz (0.317 mW internal, 0.226 mW
-switching), or about 0.60 mW scaled to 1 GHz, so the sizing saves about 0.25 mW, all of it internal
-power of the roots. The saving is an estimate by that scaling. A grade top with BUFx12f roots was not
-built: swapping the masters in a copy of the routed DEF left the roots' wires off the larger cells'
-pins, and sign-off's extraction stopped on it (``STA-1670 ... TT.spef line 970262, syntax error``).
+switching), or about 0.60 mW scaled to 1 GHz, which gave a first estimate of about 0.25 mW saved.
+Swapping the masters in a copy of the routed DEF did not serve as a measurement: the roots' wires
+stayed off the larger cells' pins, and sign-off's extraction stopped on it (``STA-1670 ... TT.spef
+line 970262, syntax error``).
+
+Measured after the release run: a scratch clone of commit 748559f, with line 357 of
+``flow/rce_top/htree.tcl`` changed to ``if {0 && $clock_transition} {`` so that the sizing is skipped,
+started from the release run's build folder and rebuilt the grade's top from the clock tree on (the
+slice and the synthesis unchanged). Sign-off's power and slack checks ran on it alone
+(``signoff run -j 8 --only power,slack``), and its power check alone on the released top, both on the
+workload run at TT:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - BUFx12f roots
+     - sized roots (release)
+     - saved
+   * - the 273 gate roots, internal and switching
+     - 0.350 + 0.258 = 0.608 mW
+     - 0.098 + 0.253 = 0.351 mW
+     - 0.257 mW
+   * - the gates that drive them (switching into the roots' inputs)
+     - 0.240 mW
+     - 0.182 mW
+     - 0.058 mW
+   * - spine clock network group
+     - 2.457 mW
+     - 2.139 mW
+     - 0.317 mW
+   * - spine, every group
+     - 7.213 mW
+     - 6.895 mW
+     - 0.318 mW
+   * - setup SS, hold FF, top alone
+     - +64.1 ps, +10.4 ps
+     - +69.8 ps, +11.5 ps
+     -
+
+The sizing saves 0.32 mW of the spine's workload power, 4.4% of it: 0.26 mW in the roots themselves
+and 0.06 mW in the gates, which no longer drive a BUFx12f input. The flops and logic groups moved by
+0.016 and −0.015 mW, which is the repair's scatter between the two layouts. The variant was not signed
+off as a whole, and its hold is under release 1.2's, so it is a measurement and not a candidate.
 
 Top: command credits
 --------------------

@@ -56,9 +56,10 @@ The grade keeps release 1.2's outlines, pin edges and order, floorplan and utili
 placement, the trees and the repairs run at 1.000 ns, and the slice port budgets were drawn again from
 flat timing at 1 GHz (490 and 10 ps in, 650 and −30 ps out; specification, Speed grade 1 GHz). No
 path needed SLVT cells, and no RTL changed. Closed with release 1.3: the review rows G1 to G5, Q10
-(spares), Q12 (the slice's hold buffers read), Q13 (clock transition limit), Q14 (gate tree roots sized),
-Q15 (make by content) and Q17 (`gds-repeat` and the four-state bench on the new layouts). Q16 waits for
-the grade's first ECO.
+(spares), Q12 (the slice's hold buffers read), Q13 (clock transition limit), Q14 (gate tree roots
+sized: 0.32 mW of the spine's workload power saved, measured against the same top with BUFx12f roots;
+run record "Speed grade 1 GHz", Gate tree roots), Q15 (make by content) and Q17 (`gds-repeat` and the
+four-state bench on the new layouts). Q16 waits for the grade's first ECO.
 
 ## Targets and results
 
@@ -187,8 +188,6 @@ their versions are listed in `tools/README.rst`.
   corner's divider latency at the fast corner, so hold paths from `clk_axi` to `clk` look longer to it
   than to sign-off. The final top's worst hold (+11.5 ps) is such a path; one earlier layout kept a
   scan hop at +10.6 ps, under release 1.2's +11.2 ps.
-- The gate tree roots' saving (about 0.25 mW) is estimated by scaling release 1.2's root power to
-  1 GHz; a grade top with BUFx12f roots was not built (run record "Speed grade 1 GHz").
 - The slice's routed repairs still pad ends that meet their margin (about 700 cells by the reading of
   review row Q12), and the chains are stitched by location rather than by clock gate; neither was
   changed.
