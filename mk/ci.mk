@@ -13,22 +13,43 @@ define ci_step
 	@start=$$(date +%s); $(2); status=$$?; echo "== ci: $(1) took $$(( $$(date +%s) - start )) s"; exit $$status
 endef
 
+# The sign-off checks and the flow steps do not depend on one another, so they run side by side, each
+# sign-off run in a folder of its own; --output-sync keeps each one's lines together, and -k runs them all
+# before a failure is reported.
+CI_JOBS ?= 6
+CI_OUT = $(BUILD)/ci
+
 ci:
 	@mkdir -p $(BUILD)
 	$(call ci_step,register-file views for sign-off,$(MAKE) --no-print-directory macro-views macro-views-selftest)
-	$(call ci_step,slice sources and bench,$(SIGNOFF) run signoff/rce_slice.toml --only $(CI_SLICE_ONLY))
-	$(call ci_step,top sources bench and coverage,$(SIGNOFF) run signoff/rce_top.toml --only $(CI_TOP_ONLY))
 	$(call ci_step,reference model,python3 -m pytest -q model)
 	$(call ci_step,ECO 1 patch,$(MAKE) --no-print-directory eco-source)
 	$(call ci_step,ECO 1 reference model,python3 -m pytest -q $(ECO_SRC)/model)
-	$(call ci_step,ECO 1 sources and bench,$(SIGNOFF) run signoff/rce_top_eco1.toml --only $(CI_ONLY))
-	$(call ci_step,1 GHz slice sources and bench,$(SIGNOFF) run signoff/rce_slice_1ghz.toml --only $(CI_ONLY))
-	$(call ci_step,1 GHz top sources and bench,$(SIGNOFF) run signoff/rce_top_1ghz.toml --only $(CI_ONLY))
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target ci-slice ci-top ci-eco ci-grade-slice ci-grade-top ci-flow; \
+	status=$$?; echo "== ci: side by side took $$(( $$(date +%s) - start )) s"; exit $$status
+
+ci-slice:
+	$(call ci_step,slice sources and bench,$(SIGNOFF) run signoff/rce_slice.toml --only $(CI_SLICE_ONLY) --out $(CI_OUT)/rce_slice)
+
+ci-top:
+	$(call ci_step,top sources bench and coverage,$(SIGNOFF) run signoff/rce_top.toml --only $(CI_TOP_ONLY) --out $(CI_OUT)/rce_top)
+
+ci-eco:
+	$(call ci_step,ECO 1 sources and bench,$(SIGNOFF) run signoff/rce_top_eco1.toml --only $(CI_ONLY) --out $(CI_OUT)/rce_top_eco1)
+
+ci-grade-slice:
+	$(call ci_step,1 GHz slice sources and bench,$(SIGNOFF) run signoff/rce_slice_1ghz.toml --only $(CI_ONLY) --out $(CI_OUT)/rce_slice_1ghz)
+
+ci-grade-top:
+	$(call ci_step,1 GHz top sources and bench,$(SIGNOFF) run signoff/rce_top_1ghz.toml --only $(CI_ONLY) --out $(CI_OUT)/rce_top_1ghz)
+
+ci-flow:
 	$(call ci_step,slice through placement,$(MAKE) --no-print-directory slice-place THREADS=$(CI_THREADS))
 	$(call ci_step,slice equivalence,$(MAKE) --no-print-directory slice-equivalence THREADS=$(CI_THREADS))
 	$(call ci_step,slice early sign-off,$(MAKE) --no-print-directory slice-early THREADS=$(CI_THREADS))
 	$(call ci_step,top through placement,$(MAKE) --no-print-directory top-place TOP_THREADS=$(CI_THREADS))
-	$(call ci_step,top early sign-off,$(SIGNOFF) run signoff/rce_top.toml --early $(BUILD)/rce_top/placed.def -D slice=$(BUILD)/rce_top/slice_stub)
+	$(call ci_step,top early sign-off,$(SIGNOFF) run signoff/rce_top.toml --early $(BUILD)/rce_top/placed.def -D slice=$(BUILD)/rce_top/slice_stub --out $(CI_OUT)/rce_top_early)
 	$(call ci_step,floorplan targets,$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest)
 
-.PHONY: ci
+.PHONY: ci ci-slice ci-top ci-eco ci-grade-slice ci-grade-top ci-flow

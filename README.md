@@ -132,7 +132,12 @@ It runs the sign-off command's source and bench checks on both levels, its mutan
 and its coverage check on the top, the reference model's tests, the ECO's patches with the patched
 model's tests and the sign-off command's source and bench checks of `rce_top_eco1`, `rce_slice_1ghz`
 and `rce_top_1ghz`, the slice through placement with its equivalence proof, the top through
-placement, early sign-off of both levels and the floorplan check.
+placement, early sign-off of both levels and the floorplan check. The sign-off runs and the flow steps
+run side by side (`CI_JOBS`, 6 at a time, each sign-off run in its own folder under `build/ci/`). On a
+clean clone with an empty HOME, `.ci/run` took 10 min 9 s side by side, against 21 min 1 s one step
+after another (both on 2026-12-25 on the same machine: commit be65d0b, and the same tree with the
+side-by-side recipe). The slice's mutant check is the longest step, at about 10 minutes.
+
 Other targets:
 
 | target | does |
