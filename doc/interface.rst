@@ -359,6 +359,21 @@ the same time, and a master must hold its valid signals until the handshake, as 
 response is given with ``axi_bvalid`` or ``axi_rvalid`` and held until ``axi_bready`` or
 ``axi_rready``. The slave is idle again from the edge after the response handshake.
 
+From release 1.4 a write that wins while ``axi_arvalid`` is high owes the next grant to the read.
+At the next idle sample with ``axi_arvalid`` high the read is granted, even if ``axi_awvalid`` and
+``axi_wvalid`` are high too, and the owed grant is cleared. A write alone or a read alone is granted
+as in release 1.3, and a write presented together with a read, with no grant owed, still wins. A
+read therefore waits for the access in progress when ``axi_arvalid`` rises and for at most one more
+write. Counted from the first edge at which ``axi_arvalid`` is high to its handshake edge, it waits
+at most 34 ``axi_clk`` cycles when ``axi_bready`` and ``axi_rready`` are held high and peer ops keep
+to their worst-case response time below (two write accesses of 17 edges each, from the idle sample
+that grants one to the idle sample after its response). In releases 1.1 to 1.3 writes presented back
+to back hold a waiting read off for as long as they continue.
+
+The owed grant is one register in the AXI domain. An AXI reset clears it, a joint reset clears it at
+the ``axi_clk`` edges that follow, and a core reset alone leaves it as it is. An access in the first
+cycle after a reset therefore finds nothing owed and is granted by the release 1.3 rule.
+
 A register access responds within two ``axi_clk`` cycles of its handshake. A peer op responds within
 the worst-case time given below.
 
@@ -378,7 +393,7 @@ Address bit 16 selects the registers (0) or the peer window (1).
    * - 0x00000
      - ID
      - RO
-     - 0x52434502 in release 1.2, 0x52434501 in release 1.1
+     - 0x52434503 in release 1.4, 0x52434502 in releases 1.2 and 1.3, 0x52434501 in release 1.1
    * - 0x00004
      - CONTROL
      - RW
@@ -474,6 +489,9 @@ served like a privileged one.
 
 Release 1.3 is release 1.2 at 1.0 GHz. Its ports, registers, responses and cycle counts are release
 1.2's, and ID reads 0x52434502. Only the clock periods and the times that follow from them differ.
+
+Release 1.4 is release 1.3 with the owed read grant described under Handshakes, and ID reads
+0x52434503. Its ports, responses, register map and timing are release 1.3's.
 
 Worst-case response time of a peer op
 -------------------------------------
@@ -617,7 +635,8 @@ Where requests meet
        is the first edge without a header from *A* + 2 on.
    * - two AXI accesses
      - served one at a time. A write presented together with a read is served first, and the read's
-       ARPROT is sampled at its own handshake after the write's response.
+       ARPROT is sampled at its own handshake after the write's response. From release 1.4, if a
+       grant is owed to the read, the read is served first and the write waits.
    * - a context entry write beside headers and commands
      - headers sampled and commands accepted at or after the edge at which ``axi_bvalid`` rises see
        the new entry, and those before the write handshake see the old one. Between these the order
