@@ -533,8 +533,11 @@ class SpareMap:
         return None, f"outside {self.allowed_label}"
 
 
-def check_spares(findings, layout, level, required, members, traced):
+def check_spares(findings, layout, level, required, members, traced, used=()):
     spares = {name: part for name, part in layout.cells().items() if is_spare(name)}
+    unknown = sorted(set(used) - set(spares))
+    if unknown:
+        findings.check(False, "", f"spare-use: {len(unknown)} cells listed as used spares are no spares here, such as {', '.join(unknown[:4])}")
     if not spares:
         findings.check(not required, "spares: none in this layout, and none are required",
                        "spares: none in this layout, though --spares requires them")
@@ -545,12 +548,15 @@ def check_spares(findings, layout, level, required, members, traced):
         findings.check(False, "", f"spares: the spare regions can't be drawn, as {error}")
         return
 
-    # regions, and spares out of place
+    # regions, and spares out of place; a spare that an ECO has used is placed but no longer counts
     counts = {name: 0 for name, _, _, _ in spare_map.regions}
     misplaced = {}
+    taken = []
     for name, part in sorted(spares.items()):
         region, fault = spare_map.place(part["box"])
-        if region:
+        if region and name in used:
+            taken.append(f"{name} ({part['master'].split('_ASAP7')[0]}, {region})")
+        elif region:
             counts[region] += 1
         else:
             misplaced.setdefault(fault, []).append(f"{name} at ({part['box'][0]:.2f}, {part['box'][1]:.2f})")
@@ -564,7 +570,10 @@ def check_spares(findings, layout, level, required, members, traced):
         clusters.setdefault(found[1] if found else None, {}).setdefault(found[2] if found else None, []).append(name)
     named = {cluster: kinds for cluster, kinds in clusters.items() if cluster is not None}
     if not empty:
-        findings.check(True, f"spares: {len(spares)} cells in {len(named)} clusters, by region {spread}", "")
+        unused = f"{len(spares) - len(taken)} unused of " if used else ""
+        findings.check(True, f"spares: {unused}{len(spares)} cells in {len(named)} clusters, by region {spread}", "")
+    if used:
+        findings.notes.append(f"used spares ({len(taken)}): {', '.join(taken)}")
     for fault, names in misplaced.items():
         findings.check(False, "", f"spare-place: {len(names)} of {len(spares)} spares {fault}, such as {', '.join(names[:4])}")
     if not misplaced:
@@ -719,6 +728,8 @@ def main():
                         "in rce_slice/ beside the top's folder")
     parser.add_argument("--unbalance", metavar="DEF", help="write a copy of the top's layout with unequal chains for the selftest, and stop")
     parser.add_argument("--spares", action="store_true", help="require spare cells")
+    parser.add_argument("--used-spares", metavar="FILE", help="names of spares that an ECO has used, one a line; each region "
+                        "must keep an unused one")
     parser.add_argument("--spare-list", metavar="TSV", help="write the place and region of every spare, and stop")
     parser.add_argument("--spoil-spares", nargs=2, metavar=("DEF", "REGION"),
                         help="write a copy of the layout with the spares of REGION removed and others out of place or "
@@ -779,7 +790,8 @@ def main():
     elif options.level == "rce_top":
         findings.check(False, "", f"balance: {len(lengths)} of {level['chains']} top chains traced, too few to judge the balance")
 
-    check_spares(findings, layout, options.level, options.spares, members, len(lengths) == level["chains"])
+    used = Path(options.used_spares).read_text().split() if options.used_spares else ()
+    check_spares(findings, layout, options.level, options.spares, members, len(lengths) == level["chains"], used)
 
     low, high = level["layers"]
     routing_settings(findings, options.settings or level["settings"], low, high)

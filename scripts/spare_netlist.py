@@ -52,15 +52,25 @@ def main():
     parser.add_argument("--placed", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--used", help="spares that an ECO has put to use, one a line; the synthesized netlist of the "
+                        "changed RTL holds their function, so they are left out")
     args = parser.parse_args()
 
     with open(args.synth) as handle:
         synth = handle.read()
     with open(args.placed) as handle:
         placed = handle.read()
+    used = set()
     cells = spares(placed)
     if not cells:
         sys.exit(f"{args.placed} holds no spare cells")
+    if args.used:
+        with open(args.used) as handle:
+            used = set(handle.read().split())
+        unknown = used - {name for _, name, _ in cells}
+        if unknown:
+            sys.exit(f"{args.used} names cells that are no spares of {args.placed}: {', '.join(sorted(unknown))}")
+        cells = [cell for cell in cells if cell[1] not in used]
 
     module = re.search(rf"^module\s+{re.escape(args.top)}\b.*?^endmodule", synth, re.M | re.S)
     if not module:
@@ -104,7 +114,8 @@ def main():
     with open(args.output, "w") as handle:
         handle.write(f"// {args.synth} with the spare cells of {args.placed}, written by scripts/spare_netlist.py\n")
         handle.write(synth[:start] + text + synth[end:])
-    print(f"{args.output}: {len(cells)} spare cells added to {args.top}")
+    left = f", {len(used)} used ones left out" if args.used else ""
+    print(f"{args.output}: {len(cells)} spare cells added to {args.top}{left}")
 
 
 if __name__ == "__main__":
