@@ -1,4 +1,4 @@
-# continuous integration: sources and bench, model, the patched sources and bench of ECO 1 and of the 1 GHz grade,
+# continuous integration: sources and bench, model, the patched sources and bench of ECO 1, of the 1 GHz grade and of ECO 2,
 # placed slice and its proof, placed top, early sign-off of both levels, and the floorplan targets
 CI_THREADS ?= 4
 # Coverage runs on the top, whose bench reaches every module; the slice's mutants stand in for the top's,
@@ -25,8 +25,10 @@ ci:
 	$(call ci_step,reference model,python3 -m pytest -q model)
 	$(call ci_step,ECO 1 patch,$(MAKE) --no-print-directory eco-source)
 	$(call ci_step,ECO 1 reference model,python3 -m pytest -q $(ECO_SRC)/model)
+	$(call ci_step,ECO 2 patch,$(MAKE) --no-print-directory eco2-source)
+	$(call ci_step,ECO 2 reference model,python3 -m pytest -q $(ECO2_SRC)/model)
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target ci-slice ci-top ci-eco ci-grade-slice ci-grade-top ci-flow; \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target ci-slice ci-top ci-eco ci-grade-slice ci-grade-top ci-eco2 ci-flow; \
 	status=$$?; echo "== ci: side by side took $$(( $$(date +%s) - start )) s"; exit $$status
 
 ci-slice:
@@ -44,6 +46,9 @@ ci-grade-slice:
 ci-grade-top:
 	$(call ci_step,1 GHz top sources and bench,$(SIGNOFF) run signoff/rce_top_1ghz.toml --only $(CI_ONLY) --out $(CI_OUT)/rce_top_1ghz)
 
+ci-eco2:
+	$(call ci_step,ECO 2 sources and bench,$(SIGNOFF) run signoff/rce_top_1ghz_eco2.toml --only $(CI_ONLY) --out $(CI_OUT)/rce_top_1ghz_eco2)
+
 ci-flow:
 	$(call ci_step,slice through placement,$(MAKE) --no-print-directory slice-place THREADS=$(CI_THREADS))
 	$(call ci_step,slice equivalence,$(MAKE) --no-print-directory slice-equivalence THREADS=$(CI_THREADS))
@@ -52,4 +57,4 @@ ci-flow:
 	$(call ci_step,top early sign-off,$(SIGNOFF) run signoff/rce_top.toml --early $(BUILD)/rce_top/placed.def -D slice=$(BUILD)/rce_top/slice_stub --out $(CI_OUT)/rce_top_early)
 	$(call ci_step,floorplan targets,$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest)
 
-.PHONY: ci ci-slice ci-top ci-eco ci-grade-slice ci-grade-top ci-flow
+.PHONY: ci ci-slice ci-top ci-eco ci-grade-slice ci-grade-top ci-eco2 ci-flow
