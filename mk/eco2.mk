@@ -66,7 +66,7 @@ eco2-check-floorplan-selftest:
 	@python3 scripts/check_floorplan.py --level rce_top --def $(ECO2_BUILD)/final.def $(FLOORPLAN_LEFS) --lef $(GRADE_SLICE)/rce_slice.lef \
 	  --spare-list $(ECO2_CHECKS)/floorplan/spares.tsv > /dev/null
 	@region=$$(awk -F '\t' 'NR == 2 { print $$6 }' $(ECO2_CHECKS)/floorplan/spares.tsv); \
-	awk -F '\t' -v region=$$region 'NR > 1 && $$6 == region { print $$1 }' $(ECO2_CHECKS)/floorplan/spares.tsv \
+	awk -F '\t' -v "region=$$region" 'NR > 1 && $$6 == region { print $$1 }' $(ECO2_CHECKS)/floorplan/spares.tsv \
 	  > $(ECO2_CHECKS)/floorplan/used_region.txt; \
 	if $(ECO2_FLOORPLAN) --used-spares $(ECO2_CHECKS)/floorplan/used_region.txt > $(ECO2_CHECKS)/floorplan/used_region.log; then \
 	  echo "check_floorplan.py passed the ECO'd top with every spare of region $$region used"; exit 1; fi; \
@@ -93,9 +93,12 @@ eco2-bench-poppy: $(ECO2_SRC)/applied
 eco2-mutant-proofs: $(ECO2_SRC)/applied
 	$(MAKE) --no-print-directory mutant-proofs MUTANT_SOURCE_ROOT=$(ECO2_SRC) MUTANT_PROOF_DIR=$(MUTANT_PROOF_DIR)/eco2
 
-# hand-off set with the spare lists; the top's list names the used spares and their function
+# hand-off set with the spare lists; the top's list names the used spares and their function, and the slice's
+# budget views are release 1.3's, which the ECO leaves as they are
 eco2-handoff: eco2-layout
 	@mkdir -p $(ECO2_CHECKS)/handoff
+	@for corner in slow fast; do cmp -s $(GRADE_TOP)/slice_budget_$$corner.lib $(ECO2_BUILD)/slice_budget_$$corner.lib || \
+	  cp $(GRADE_TOP)/slice_budget_$$corner.lib $(ECO2_BUILD)/; done
 	$(call handoff_spares,$(GRADE_SLICE),$(ECO2_BUILD),$(ECO2_CHECKS)/handoff)
 	python3 scripts/eco2_spare_list.py --spares $(ECO2_CHECKS)/handoff/rce_top_spares.tsv --map $(ECO2_BUILD)/eco2_map.txt
 	python3 scripts/handoff_manifest.py --build $(BUILD) --slice-folder $(GRADE_SLICE) --top-folder $(ECO2_BUILD) \
@@ -122,7 +125,7 @@ eco2-paths:
 eco2-paths-selftest:
 	@if $(MAKE) --no-print-directory eco2-paths-base > /dev/null 2>&1; then \
 	  echo "eco2_paths.tcl passed the top of release 1.3"; exit 1; fi
-	@grep -q "^FAIL func slow spare_c02_oa21_0 *setup *untimed" $(ECO2_CHECKS)/paths/selftest/eco2_paths_func_slow.log
+	@grep -Eq "^FAIL func +slow +spare_c02_oa21_0 +setup +untimed" $(ECO2_CHECKS)/paths/selftest/eco2_paths_func_slow.log
 	@echo "eco2_paths.tcl fails the top of release 1.3, where the used spares carry no path"
 
 eco2-paths-base:
@@ -130,3 +133,49 @@ eco2-paths-base:
 	  TOP_NETLIST=$(GRADE_TOP)/final.v TOP_SPEF=$(GRADE_TOP)/final.spef ECO2_USED=$(ECO2_BUILD)/eco2_used_spares.txt)
 
 .PHONY: eco2-paths eco2-paths-selftest eco2-paths-base
+
+# the splice must refuse a routed file in which a net outside the list carries wiring (the edited DEF, where
+# every other net does)
+eco2-splice-selftest:
+	@mkdir -p $(ECO2_CHECKS)/splice
+	@if python3 scripts/def_splice.py --base $(ECO2_BUILD)/eco_edit.def --routed $(ECO2_BUILD)/eco_edit.def \
+	    --nets $(ECO2_BUILD)/eco2_nets.txt --output $(ECO2_CHECKS)/splice/bad.def > $(ECO2_CHECKS)/splice/bad.log 2>&1; then \
+	  echo "def_splice.py took wiring of nets outside its list"; exit 1; fi
+	@grep -q "is wired in .* but is not to be spliced" $(ECO2_CHECKS)/splice/bad.log
+	@echo "def_splice.py refuses a routed DEF in which a net outside its list is wired"
+
+.PHONY: eco2-splice-selftest
+
+# release 1.4: release 1.3 rebuilt and held to its checksums, the ECO'd top built from it, the 1 GHz slice and
+# the ECO'd top signed off, the project's own checks on the ECO'd top, then release 1.2 rebuilt from the same
+# tree with its checksums; every step runs, and any miss fails the target
+ECO2_OWN_CHECKS = eco2-flat-timing eco2-paths eco2-paths-selftest eco2-clock-check eco2-slice-budgets \
+  eco2-check-floorplan eco2-check-floorplan-selftest eco2-level-shares eco2-scan-shift eco2-xcheck eco2-bench-poppy \
+  eco2-mutant-proofs eco2-handoff eco2-gds-repeat eco2-gds-diff eco2-gds-diff-selftest eco2-splice-selftest
+
+eco2-signoff:
+	@mkdir -p $(ECO2_CHECKS)
+	@failed=""; \
+	$(MAKE) --no-print-directory macro-views || failed="$$failed macro-views"; \
+	$(MAKE) --no-print-directory eco2-synth || failed="$$failed layout"; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS) signoff/rce_slice_1ghz.toml > $(ECO2_CHECKS)/signoff_rce_slice_1ghz.log 2>&1 \
+	  || failed="$$failed signoff:rce_slice_1ghz"; \
+	tail -1 $(ECO2_CHECKS)/signoff_rce_slice_1ghz.log; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS) signoff/rce_top_1ghz_eco2.toml > $(ECO2_CHECKS)/signoff_rce_top_1ghz_eco2.log 2>&1 \
+	  || failed="$$failed signoff:rce_top_1ghz_eco2"; \
+	tail -1 $(ECO2_CHECKS)/signoff_rce_top_1ghz_eco2.log; \
+	for check in $(ECO2_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco2-signoff: failed:$$failed"; exit 1; fi; echo "eco2-signoff: both levels and every check passed"
+
+release: eco2-release
+
+eco2-release:
+	@failed=""; \
+	$(MAKE) --no-print-directory eco2-signoff SIGNOFF_RUN_FLAGS=--release || failed="$$failed eco2-signoff"; \
+	$(MAKE) --no-print-directory release-1.2-layouts || failed="$$failed release-1.2-layouts"; \
+	if [ -n "$$failed" ]; then echo "eco2-release: failed:$$failed"; exit 1; fi; \
+	echo "eco2-release: release 1.4 signed off on release 1.3's layouts, release 1.2 rebuilt unchanged"
+
+.PHONY: eco2-signoff release eco2-release

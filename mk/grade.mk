@@ -112,10 +112,8 @@ grade-mutant-proofs: $(ECO_SRC)/applied
 .PHONY: grade-mutant-proofs grade-slice-equivalence
 
 # release 1.3: the grade signed off under the release bars, then release 1.2 rebuilt from the same tree, whose
-# final layouts must keep the checksums of its release run
+# final layouts must keep the checksums of its release run (make release now builds release 1.4, mk/eco2.mk)
 # The clock check's self-test on release 1.2's tree shows it failing on the 70 ps limit there.
-release: grade-release
-
 grade-release:
 	@failed=""; \
 	$(MAKE) --no-print-directory grade-signoff SIGNOFF_RUN_FLAGS=--release || failed="$$failed grade-signoff"; \
@@ -132,7 +130,7 @@ release-1.2-layouts:
 	$(MAKE) --no-print-directory eco-gds
 	cd $(BUILD) && sha256sum --check $(CURDIR)/$(RELEASE_1_2_SUMS)
 
-.PHONY: release grade-release release-1.2-layouts
+.PHONY: grade-release release-1.2-layouts
 
 grade-check-floorplan-selftest:
 	$(GRADE_MAKE) check-floorplan-spares-selftest FLOORPLAN_SELFTEST=$(GRADE_CHECKS)/floorplan

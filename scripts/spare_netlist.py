@@ -21,7 +21,7 @@ def statements(text):
     return body.split(";")
 
 
-ANY_INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
+ANY_INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*)\)\s*$", re.S)
 
 
 def spares(placed):
@@ -35,15 +35,37 @@ def spares(placed):
 
 
 def gate_outputs(text):
-    """Clock gate output nets by gate instance, and gate instances by output net."""
+    """Clock gate output nets by gate instance, gate instances by output net, and the registers that each
+    gate's output clocks, spares left out."""
     by_gate = {}
+    clocked = {}
     for statement in statements(text):
         match = ANY_INSTANCE.match(statement)
-        if match and match.group(1).startswith("ICG"):
-            pins = dict(CONNECTION.findall(match.group(3)))
-            if "GCLK" in pins:
-                by_gate[match.group(2)] = pins["GCLK"]
-    return by_gate, {net: gate for gate, net in by_gate.items()}
+        if not match:
+            continue
+        pins = dict(CONNECTION.findall(match.group(3)))
+        # an escaped name and a plain one are the same instance
+        name = match.group(2).lstrip("\\")
+        if match.group(1).startswith("ICG") and "GCLK" in pins:
+            by_gate[name] = pins["GCLK"]
+        elif "CLK" in pins and not name.startswith("spare_"):
+            clocked.setdefault(pins["CLK"], set()).add(name)
+    registers = {gate: clocked.get(net, set()) for gate, net in by_gate.items()}
+    return by_gate, {net: gate for gate, net in by_gate.items()}, registers
+
+
+def same_gate(gate, placed_registers, synth_registers):
+    """The synthesized gate that clocks the registers of a placed gate, which another synthesis of changed RTL
+    may have named otherwise. The gate of the same name is taken where it clocks the same registers."""
+    wanted = placed_registers.get(gate, set())
+    if not wanted:
+        return None
+    if synth_registers.get(gate) == wanted:
+        return gate
+    best = max(synth_registers, key=lambda name: len(synth_registers[name] & wanted))
+    if len(synth_registers[best] & wanted) * 2 <= len(wanted):
+        return None
+    return best
 
 
 def main():
@@ -78,8 +100,8 @@ def main():
     declared = set(re.findall(r"^\s*(?:wire|input|output)\s+(?:\[[^\]]*\]\s*)?(\\\S+|\w+)", module.group(0), re.M))
 
     # a spare flop's clock is its gate's output, which layout may have renamed
-    synth_gates, _ = gate_outputs(module.group(0))
-    _, placed_nets = gate_outputs(placed)
+    synth_gates, _, synth_registers = gate_outputs(module.group(0))
+    _, placed_nets, placed_registers = gate_outputs(placed)
 
     wires = []
     lines = []
@@ -96,11 +118,12 @@ def main():
                 net = low
             elif pin == "SE":
                 net = "scan_en"
-            elif pin == "CLK" and net not in declared:
+            elif pin == "CLK" and (net not in declared or net in placed_nets):
                 gate = placed_nets.get(net)
-                if gate is None or gate not in synth_gates:
+                match = same_gate(gate, placed_registers, synth_registers) if gate else None
+                if match is None:
                     sys.exit(f"spare flop {name} takes its clock from {net}, which no clock gate of the synthesized netlist drives")
-                net = synth_gates[gate]
+                net = synth_gates[match]
             if net.startswith("spare_") and net not in wires:
                 wires.append(net)
             # an escaped name ends at white space
