@@ -306,6 +306,16 @@ reconnect $buffer A $owed_n
 reconnect $buffer Y $scan_out
 reconnect $next_flop SI $scan_out
 
+# Repair: the top's worst hold path of release 1.3, from u_ctx_table.table_rst_n to the scan input of
+# u_clock_div.table_rst_n (+11.5 ps at FF), lost 0.3 ps in a trial to the coupling of the new wires, and
+# no release may lower the top's hold slack, so that scan input takes a spare buffer too.
+set reset_flop [register u_clock_div.table_rst_n]
+set reset_scan [new_net eco2_table_reset_scan_in]
+set buffer [take_spare buf [list $reset_flop] "scan input of u_clock_div.table_rst_n, for hold (repair)"]
+reconnect $buffer A [pin_net $reset_flop SI]
+reconnect $buffer Y $reset_scan
+reconnect $reset_flop SI $reset_scan
+
 # ID bit 0, from the copy of the ID read nearest to the spare
 set id_bit [new_net eco2_id_bit]
 set gate [take_spare ao21 [list [driver_cell $rdata0_next]] "read data bit 0 or the read of ID"]
