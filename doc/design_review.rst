@@ -7,12 +7,14 @@ counts against the floorplan, budgets across boundaries and corners, the clock a
 the design's own hazards. Each finding below has a failing case, and the architecture carries the
 fix. R1 to R15 came from the first reading and S1 to S5 from a second reading of the fixed plan.
 Q1 to Q5 came from a reading of the signed-off design, Q6 to Q10 from a reading of release 1.0 and
-Q11 to Q14 from a reading of release 1.1 and Q15 to Q17 from a reading of release 1.2, each without
-running the flow. E1 to E5 came from a reading of the plan of ECO 1 (release 1.2), given with the
+Q11 to Q14 from a reading of release 1.1, Q15 to Q17 from a reading of release 1.2 and Q18 to Q21
+from a reading of release 1.3, each without running the flow. E1 to E5 came from a reading of the plan of ECO 1 (release 1.2), given with the
 requirements, the interface document, the AXI register block's RTL and the top's sign-off configuration,
 and G1 to G5 from a reading of the plan of the 1 GHz speed grade (release 1.3), given with the
 requirements, the locked limits of both grades and the project's constraints, sign-off configurations
-and specification. Rows Q10 and Q12 to Q14 say how release 1.3 closes them.
+and specification. M1 to M4 came from a reading of the plan of ECO 2 (release 1.4), given with the
+requirements, the whole plan and read access to release 1.3. Rows Q10 and Q12 to Q14 say how release
+1.3 closes them, and rows Q16 and Q18 to Q21 how release 1.4 does.
 Test names are those of the testbench runs, the directed cases in ``tests/cases`` and the flow's
 checks.
 
@@ -306,9 +308,12 @@ checks.
      - The router moved the wires of eight nets that ECO 1 did not touch, and the ECO's goals were
        written after its first trials.
      - minor
-     - Accepted for ECO 1. Release 1.3 has no ECO, so the fix (untouched nets held, goals set before
-       the first run) stands for the grade's first ECO, which is planned as metal-only on its spares.
-     - none yet
+     - Accepted for ECO 1. ECO 2 routes only the nets that gain or lose a pin, with every other net
+       held as special wiring in a scratch session, and splices their wiring into the edited DEF. Its
+       goals were set from the mapping's count and committed before the routed runs of the final
+       mapping (two trial routes of earlier mappings came before), and never changed.
+     - sign-off ``nets_rerouted`` of ``rce_top_1ghz_eco2``: 31, the count of nets that gain or lose a
+       pin, against the goal of 31; ``make eco2-splice-selftest``
    * - Q17
      - ``gds-repeat`` on the ECO'd GDS and the four-state simulator on the patched testbench were not
        run for release 1.2.
@@ -316,6 +321,34 @@ checks.
      - Both run on the grade: ``gds-repeat`` on its two GDS files and the four-state runs of the
        patched testbench at 1.0 ns.
      - ``make grade-gds-repeat grade-bench-poppy``; run record "Release 1.3"
+   * - Q18
+     - The top's routed hold repair loads both corners in one session, so ``clk_axi`` to ``clk`` hold
+       paths look longer to it than to sign-off; one layout of the grade kept a scan hop at +10.6 ps.
+     - moderate
+     - Open. The fix (the fast-corner repair in a session of its own) changes the base layers, which a
+       metal-only ECO keeps, so it waits for the next base build. ECO 2 runs no hold repair of its own
+       and keeps release 1.3's hold figures.
+     - none yet; sign-off hold of ``rce_top_1ghz_eco2`` and ``make eco2-flat-timing`` show the ECO keeps
+       them
+   * - Q19
+     - The slice's minimum output delay at 1 GHz is −30 ps where the budget rule gives −40 ps from an
+       earlier layout's need.
+     - minor
+     - Accepted for release 1.3. The budget check is run again on the ECO'd top, whose slices and slice
+       paths are release 1.3's.
+     - ``make eco2-slice-budgets`` in the release run of release 1.4
+   * - Q20
+     - The slice's static IR drop on VSS is 0.48% against its 0.5% share.
+     - minor
+     - ECO 2 changes no slice and no power, so the figure stands. A derivative that adds macro power or
+       density budgets the slice grid first.
+     - sign-off IR of ``rce_slice_1ghz`` and ``rce_top_1ghz_eco2`` in the release run
+   * - Q21
+     - ``runs/signoff.csv`` kept the top's power from an earlier whole run, not from the release run.
+     - minor
+     - The figures of ``rce_slice_1ghz`` and ``rce_top_1ghz_eco2`` in ``runs/signoff.csv`` are those
+       that the release run of release 1.4 recorded (``--record`` in ``make release``).
+     - sign-off's record check; run record "Release 1.4"
    * - E1
      - ``axi_arprot[0]`` had no load in release 1.1, so the port got no buffer, and edits derived from
        the patched RTL would let the port drive the new register's logic directly.
@@ -395,3 +428,37 @@ checks.
        Mpps goal stands, and the grade keeps ID 0x52434502.
      - ``make grade-check-floorplan grade-level-shares grade-flat-timing-selftest grade-flat-timing``;
        sign-off goals (outline, ``bench_mpps``)
+   * - M1
+     - The grant is held in four registers, the state and the three ready registers, whose idle logic
+       gives a write priority on its own. A map of the state's next state alone, with a grant owed and
+       all three valids high, lets the write handshake without being served.
+     - serious
+     - The map replaces the write grant at all four registers' idle logic, the read grant's input
+       included, and the script stops on any other load of the write grant.
+     - directed case with a grant owed and all three valids high; sign-off equivalence against the
+       resynthesized patched RTL; ``nets_rerouted``
+   * - M2
+     - "A read waits for at most one write" fails when ARVALID rises during a write granted with
+       nothing owed and another write follows.
+     - moderate
+     - The bound is the access in progress plus one write, 34 ``axi_clk`` cycles with the responses
+       taken at once (interface document, AXI4-Lite port), and the testbench asserts the write count
+       in every run.
+     - the back-to-back directed case and the bound's assertion in every run
+   * - M3
+     - A gated ``clk_axi`` net with a BUFx2 root has about 10 um of wire left under the 70 ps limit,
+       while the clusters lie about 40 um apart.
+     - moderate
+     - The owed register takes the free-running ``clk_axi`` leaf of the ready registers (a BUFx6f
+       with seven sinks, not a gate root), and its clock pin reads 35.5 ps at SS with the new wire,
+       against 34.1 ps at the leaf's other pins and the 70 ps limit.
+     - ``make eco2-clock-check`` at every corner in both modes
+   * - M4
+     - A spare-buffer repair reroutes nets that the mapping does not count, so a goal set from the
+       mapping alone is broken by the plan's own repair.
+     - moderate
+     - The goal counts the mapping's 27 nets and four for two spare-buffer repairs (31), committed
+       before the routed runs of the final mapping. Two repairs were made: a second scan hop buffer
+       (one net) and a buffer from cluster c03 on the top's worst hold path of release 1.3 (three nets,
+       its tie net counted), 31 nets in all.
+     - sign-off goal ``nets_rerouted`` of ``rce_top_1ghz_eco2`` (31 of 31)

@@ -1728,6 +1728,145 @@ spine band, a share outside 1% to 2%, a cluster short of its mix and a spare flo
 level shares are given with and without spares, and the hand-off set lists every spare with its
 place.
 
+ECO 2 (release 1.4)
+===================
+
+Release 1.4 is release 1.3 with one change in the AXI register block, made as a metal-only ECO on the
+routed 1 GHz top with its spare cells. The slices, the ports, the pins, the outline, the placement and
+every base layer are those of release 1.3, so only metal and via masks change. The change is a second
+patch set in ``eco2/``, which ``make eco2-source`` applies to a copy after ECO 1's patches, so releases
+1.2 and 1.3 still rebuild from the frozen sources byte for byte. The level is ``rce_top_1ghz_eco2``,
+built in ``build/rce_top_1ghz_eco2`` from the routed top of release 1.3, which ``make eco2-base`` first
+rebuilds and holds to its recorded checksums.
+
+RTL change
+----------
+
+The idle grant keeps the write's priority unless a read is owed the grant. ``grant_write`` is enabled,
+AWVALID and WVALID without (``read_owed`` and ARVALID), and ``grant_read`` is enabled and ARVALID
+without ``grant_write``. Both feed the state register's idle branch and the three ready registers, so
+the four registers that hold the grant always agree. ``read_owed`` is set when a write is granted with
+ARVALID high and cleared when a read is granted. It is reset with the ready registers, by the AXI
+domain's own reset (``domain_rst_n`` or its local copy), which is synchronous to ``clk_axi``. In a joint
+reset ``axi_clk`` stops, and the register is cleared at the four ``axi_clk`` edges that follow, while
+the domain is still held in reset. A core reset alone leaves it as it is. ID is 0x52434503.
+
+Mapping
+-------
+
+``flow/rce_top_1ghz_eco2/eco.tcl`` finds the logic by query on the routed database. The ready registers
+are found by name, and their next-state gates give the write grant (enabled, AWVALID and WVALID at one
+AND3 gate), the idle state, the read grant's AND4 gate and its inputs. The state register's idle
+branch takes the write grant at one pin of its bit 0 and one of its bit 1 logic. The script stops if
+the write grant has a load outside these four pins and the state register's clock enable (an OR of
+the write grant with enabled and ARVALID, which the owed grant leaves unchanged). The ID read is found
+by function, as a net that is high exactly in the ACCESS state, reading, address word 0, the register
+half, ARPROT[2] = 0 and out of both AXI resets.
+
+Spares are taken from the cluster nearest to the logic that they join. Both spine clusters beside the
+AXI block lie about 30 um from it, and c02 (x = 106 um) is the nearer to the read data registers and
+to the ready registers' clock leaf, so every spare of the change is in c02. One repair buffer comes
+from c03, c02 having none left.
+
+.. list-table:: Spares used by ECO 2
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - spare
+     - cell
+     - function
+   * - ``spare_c02_inv_0``
+     - INVx2
+     - ARVALID inverted
+   * - ``spare_c02_oa21_0``
+     - OA21x2
+     - write grant: (not owed or not ARVALID) and the release 1.3 write grant. Replaces the latter at
+       the two ready registers' and the state register's pins.
+   * - ``spare_c02_inv_2``
+     - INVx2
+     - the new write grant inverted, which replaces the NAND2 of AWVALID and WVALID at the read
+       grant's AND4 gate. The NAND2 stays in place with no load.
+   * - ``spare_c02_nand2_1``
+     - NAND2x1
+     - write grant with ARVALID, inverted (sets the owed grant)
+   * - ``spare_c02_nor2_1``
+     - NOR2x1
+     - enabled and ARVALID, from the enabled register's inverted output
+   * - ``spare_c02_ao21_0``
+     - AO21x1
+     - (idle and enabled and ARVALID) or nothing owed: the owed grant kept, inverted
+   * - ``spare_c02_oa21_1``
+     - OA21x2
+     - next owed state before reset, inverted
+   * - ``spare_c02_nor2_0``
+     - NOR2x1
+     - next owed state, cleared while the AXI domain is in reset
+   * - ``spare_c02_flop_0``
+     - SDFHx1
+     - the owed grant register
+   * - ``spare_c02_buf_0``
+     - BUFx2
+     - scan input of the owed grant register (hold of its scan hop)
+   * - ``spare_c02_buf_1``
+     - BUFx2
+     - scan input of the next flop on the chain (hold repair)
+   * - ``spare_c03_buf_1``
+     - BUFx2
+     - scan input of ``u_clock_div.table_rst_n`` (hold repair, see below)
+   * - ``spare_c02_ao21_1``
+     - AO21x1
+     - read data bit 0 or the ID read, into ``axi_rdata[0]``
+
+With a grant owed and ARVALID high, a write grant is impossible and every idle sample with enabled
+grants the read, so the clear is taken from enabled and ARVALID rather than from the read grant's
+AND4 gate by the ready registers, which would bring the AXI inputs back across the 30 um twice. The
+map with each spare's distance to the logic it joins is written to ``eco2_map.txt`` and into the
+hand-off's spare list.
+
+Owed grant register
+-------------------
+
+Spare flops hang on gated branches of the tree. The owed grant register's clock pin is moved in metal
+to the free-running ``clk_axi`` leaf of the ready registers (``clknet_leaf_1_clk_axi_registers``,
+driven by a BUFx6f, eight sinks with the new one). A flop whose scan input comes from its own
+cluster's other flop is passed over, because that flop sits on a gated ``clk_axi`` branch that arrives
+ahead of the leaf at FF. The register keeps its scan enable and its place on its chain between
+``u_ctx_table.slice[22][1]`` and ``spare_c02_flop_1``. Both of its scan hops join the leaf to a gated
+branch of the same clock, and each takes one spare BUFx2, so that the hops keep the top's hold slack of
+release 1.3 (review row Q8). Its data and its reset come from the spare gates above, so the flop is
+cleared through its data input like the other registers of the block.
+
+The new wires couple to their neighbours in extraction. On the top's worst hold path of release 1.3,
+from ``u_ctx_table.table_rst_n`` to the scan input of ``u_clock_div.table_rst_n``, sign-off read
++11.2 ps at FF against +11.5 ps, since the capture clock's spine net arrived 0.7 ps later. No release
+may lower the top's hold slack (review row Q8), so that scan input takes a spare BUFx2 as well, and
+the top alone then holds +13.4 ps.
+
+Routing
+-------
+
+Only the nets that gain or lose a pin are routed: 31 in all, the spares' inputs taken off their ties,
+their outputs, the nets that they join or leave, the moved clock pin's two nets and the three scan
+inputs with their buffers.
+``flow/rce_top_1ghz_eco2/route.tcl`` reads the edited top from its DEF into a scratch session and
+turns every other net with wires, the clock tree included, into a special net whose wires are special
+wires, so that the router can neither move nor rip them up. The power grid is special already. The
+router then routes the 31 nets alone on M2 to M7, and ``scripts/def_splice.py`` takes their wiring into
+the edited DEF, which keeps every other line of release 1.3. The splice stops if the scratch file holds
+wiring of any net outside the list, or if a listed net connects differently there. The final stage
+reads the spliced DEF, checks placement, supplies, antennas and routing rules, extracts and writes the
+views. No cell is added, removed, moved or resized, and no fill changes.
+
+Masks
+-----
+
+``make eco2-gds-diff`` compares the ECO'd GDS with release 1.3's layer by layer
+(``scripts/gds_layer_diff.py``). Every cell but the top must be equal on every layer, and the top's
+shapes and instances are compared by layer, an instance counting on every layer of its cell. A
+difference is allowed on M2 to M7 and V1 to V6 only. A new V1 via brings an M1 landing shape inside a
+cell pin, so a change on another layer passes only where the merged mask there is unchanged. The
+self-test fails a buffer moved by one site and a shape on M8 and passes a shape on M3.
+
 Reference model and directed cases
 ==================================
 

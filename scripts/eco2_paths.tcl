@@ -39,4 +39,17 @@ foreach name $used {
     puts [format "%s %-5s %-4s %-20s setup %8s ps (to %s), hold %8s ps (to %s)" $verdict $mode $corner $name \
         [lindex $slacks 0] [lindex $ends 0] [lindex $slacks 1] [lindex $ends 1]]
 }
+# the AXI request inputs, whose paths now pass the spare gates
+foreach name {axi_awvalid axi_wvalid axi_arvalid} {
+    set path [find_timing_paths -from [get_ports $name] -path_delay max]
+    if {![llength $path]} {
+        puts "FAIL $mode $corner: no timed path from $name"
+        set failed 1
+        continue
+    }
+    set slack [get_property $path slack]
+    if {$slack < 0} { set failed 1 }
+    puts [format "%s %-5s %-4s %-20s setup %8.1f ps (to %s)" [expr {$slack < 0 ? "FAIL" : "PASS"}] $mode $corner $name \
+        $slack [get_full_name [get_property $path endpoint]]]
+}
 exit $failed
