@@ -372,7 +372,10 @@ to back hold a waiting read off for as long as they continue.
 
 The owed grant is one register in the AXI domain. An AXI reset clears it, a joint reset clears it at
 the ``axi_clk`` edges that follow, and a core reset alone leaves it as it is. An access in the first
-cycle after a reset therefore finds nothing owed and is granted by the release 1.3 rule.
+cycle after an AXI or a joint reset therefore finds nothing owed and is granted by the release 1.3
+rule. After a core reset alone a read that was owed the grant still gets it before the next write.
+An idle sample with ARVALID low leaves the owed grant as it is, which a master that holds ARVALID
+until its handshake never meets.
 
 A register access responds within two ``axi_clk`` cycles of its handshake. A peer op responds within
 the worst-case time given below.
