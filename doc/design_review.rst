@@ -346,9 +346,11 @@ checks.
    * - Q21
      - ``runs/signoff.csv`` kept the top's power from an earlier whole run, not from the release run.
      - minor
-     - The figures of ``rce_slice_1ghz`` and ``rce_top_1ghz_eco2`` in ``runs/signoff.csv`` are those
-       that the release run of release 1.4 recorded (``--record`` in ``make release``).
-     - sign-off's record check; run record "Release 1.4"
+     - The sign-off command records only in a run of one's own and refuses ``--record`` in a release,
+       which compares with the record. ``rce_top_1ghz_eco2``'s figures were recorded by a run on the
+       final layouts (power with each slice's own run, 124.61 mW), and the README and release notes
+       quote the release run's own report, which the record check holds within 2% of them.
+     - sign-off's record check in the release run of release 1.4
    * - E1
      - ``axi_arprot[0]`` had no load in release 1.1, so the port got no buffer, and edits derived from
        the patched RTL would let the port drive the new register's logic directly.

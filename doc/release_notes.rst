@@ -1,14 +1,41 @@
 ==========================
-Hubnerite-RCE release 1.3
+Hubnerite-RCE release 1.4
 ==========================
 
 Hubnerite-RCE is the receive context engine of one 400G NIC port. It checks each packet header
 against its connection's receive window and matches accepted headers against posted receives, at
 one header per cycle and a fixed latency of 13 cycles. It is built in ASAP7 as the hard block
 ``rce_top``, 498.96 x 230.31 um, with eight hardened slices (``rce_slice``) on a spine. Release 1.3 is
-the 1 GHz speed grade of release 1.2, the levels ``rce_slice_1ghz`` and ``rce_top_1ghz``. Release 1.2
+the 1 GHz speed grade of release 1.2, the levels ``rce_slice_1ghz`` and ``rce_top_1ghz``, and release
+1.4 is release 1.3 with ECO 2, a metal-only change of its top (``rce_top_1ghz_eco2``). Release 1.2
 is release 1.1 with one functional change, ECO 1, made on the routed and signed-off top, and release
 1.1 is release 1.0 with the power of its clock networks recovered.
+
+What changed in 1.4
+===================
+
+The idle AXI slave granted a write whenever AWVALID and WVALID were high, so writes presented back to
+back could hold a waiting read off for as long as they continued. From release 1.4 a write granted
+while ARVALID is high owes the next grant to the read, and a read waits for the access in progress
+and at most one more write (34 ``axi_clk`` cycles with the responses taken at once). A write alone
+or a read alone is granted as before. ID reads 0x52434503. The interface document gives both
+releases' behaviour and what each reset does to the owed grant.
+
+* The change is a second patch set in ``eco2/`` (RTL, testbench and reference model), applied after
+  ECO 1's by ``make eco2-source``. The patched testbench asserts the read's bound in every run and
+  has ten directed cases. The back-to-back case fails on release 1.3's RTL.
+* The ECO is metal-only on the routed top of release 1.3, which ``make eco2-base`` rebuilds and holds
+  to its checksums. Thirteen spare cells are rewired: nine gates and a scan flop of cluster c02 make
+  the owed grant and the ID bit, and three spare buffers keep the hold slack of the scan hops and of
+  the top's worst hold path of release 1.3. The owed register's clock pin moves to a free-running
+  ``clk_axi`` leaf. No cell is added, removed, moved or resized.
+* Only the 31 nets that gain or lose a pin are routed, with every other net held as special wiring
+  in a scratch session, and their wiring is spliced into the edited DEF. Only M2 to M7 and V1 to V6
+  differ in the GDS, which ``make eco2-gds-diff`` checks layer by layer.
+* ``rce_top_1ghz_eco2`` has its own sign-off configuration on its locked limits, with a ``[frozen]``
+  table that keeps ports, pins, pin order, outline, placement, base layers and M8, M9, V7 and V8 of
+  release 1.3, and goals set before the routed runs (no cell added, removed, moved or resized; 31 nets
+  rerouted at most).
 
 What changed in 1.3
 ===================

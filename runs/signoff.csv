@@ -57,6 +57,21 @@ rce_top_1ghz,setup_slack_ns,0.069821
 rce_top_1ghz,synth_cells,10306
 rce_top_1ghz,timed_endpoints,16398
 rce_top_1ghz,wire_length_um,274147
+rce_top_1ghz_eco2,bench_latency_cycles,13
+rce_top_1ghz_eco2,bench_mpps,1000
+rce_top_1ghz_eco2,cell_area_um2,2795.99
+rce_top_1ghz_eco2,core_area_um2,109411
+rce_top_1ghz_eco2,die_area_um2,114915
+rce_top_1ghz_eco2,excepted_endpoints,8
+rce_top_1ghz_eco2,exceptions,6
+rce_top_1ghz_eco2,hold_slack_ns,0.013434
+rce_top_1ghz_eco2,max_delays_ns,1
+rce_top_1ghz_eco2,period_ns,1
+rce_top_1ghz_eco2,power_mw,124.607
+rce_top_1ghz_eco2,setup_slack_ns,0.069195
+rce_top_1ghz_eco2,synth_cells,10255
+rce_top_1ghz_eco2,timed_endpoints,16400
+rce_top_1ghz_eco2,wire_length_um,274469
 rce_top_eco1,bench_latency_cycles,13
 rce_top_eco1,bench_mpps,900.1
 rce_top_eco1,cell_area_um2,2818.56
