@@ -1867,6 +1867,50 @@ difference is allowed on M2 to M7 and V1 to V6 only. A new V1 via brings an M1 l
 cell pin, so a change on another layer passes only where the merged mask there is unchanged. The
 self-test fails a buffer moved by one site and a shape on M8 and passes a shape on M3.
 
+Directed cases of release 1.4
+-----------------------------
+
+The patched testbench holds a monitor in every run and ten directed cases, each printed as ``eco2 case
+NAME: pass`` or ``fail``. The monitor counts, for every read, the write handshakes after the first
+``axi_clk`` edge with ARVALID high and before the read's handshake, and fails at more than one. During
+the directed cases a ready without its valid also fails. The reference model gains the grant rule and
+the owed flag (``Engine.axi_grant``), which an AXI or joint reset clears and a core reset keeps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - case
+     - run
+     - checks
+   * - ``back_to_back``
+     - config
+     - six writes back to back with a read presented at 52 different delays: one write handshake while
+       the read waits, its data, and the wait within 34 ``axi_clk`` cycles
+   * - ``write_beside_read``
+     - config
+     - a write and a read presented at one idle edge with nothing owed: the write first
+   * - ``owed_beside_write``
+     - config
+     - a grant owed with AWVALID, WVALID and ARVALID high: the read first with its data, then the write,
+       answered once and seen by a read-back
+   * - ``read_during_write``
+     - config
+     - ARVALID rising during a write granted with nothing owed, at 30 delays, and another write at the
+       idle sample: the read after that write, within the bound
+   * - ``owed_at_core_reset``, ``owed_at_axi_reset``, ``owed_at_joint_reset``
+     - core_reset, axi_reset, reset_phase
+     - a grant owed when the reset comes: kept by a core reset, cleared by the others
+   * - ``first_access_after_core_reset``, ``..._axi_reset``, ``..._joint_reset``
+     - core_reset, axi_reset, reset_phase
+     - a write and a read presented in the first cycle after the reset: the write first
+
+On the release 1.3 RTL the back-to-back case fails (five write handshakes while the read waited, 80
+``axi_clk`` cycles), and so do the owed case, the read during a write and the owed grant at a core
+reset. The other six pass there by design and guard the 1.4 logic: an RTL copy whose resets never
+clear the owed grant failed the four AXI and joint reset cases. The longest wait seen is 28 cycles,
+since no peer op reached its worst-case response time, so the 34-cycle bound is not tested at its edge.
+
 Reference model and directed cases
 ==================================
 

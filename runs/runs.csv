@@ -53,3 +53,6 @@ grade_top_hold12,rce_top_1ghz,final + sign-off: every check passed but levels (s
 grade_top_hold15,rce_top_1ghz,final + sign-off slack only: hold 10.6 ps on a clk_axi-to-clk scan hop; hold buffers 5.57%,0.0612,0.0,0.0106,,0,2717.4,runs/speed_grade_1ghz.rst
 release_1_3,both grade levels,"make release on a clean clone of 16e9340 from an empty build folder (2 h 34 min): SIGNOFF PASS at rce_slice_1ghz and rce_top_1ghz under --release; every own check passes on the grade; release 1.2 DEF and GDS equal to their checksums",0.0570 slice / 0.0698 top,0.0,0.0132 slice / 0.0115 top,,0,2816.3 slice / 2796.0 top,runs/release_1_3.rst
 grade_top_roots_bufx12f,rce_top_1ghz,"final, scratch build with the gate-root sizing skipped (BUFx12f roots); sign-off --only power,slack: spine 7.213 mW against 6.895 mW sized",0.0641,0.0,0.0104,,,,runs/speed_grade_1ghz.rst
+eco2_trial_flop1,rce_top_1ghz_eco2,"final, trial: owed grant on spare_c02_flop_1; flat hold -7.0 ps on its scan hop from a gated clk_axi branch",0.0575,0.0,-0.0070,,0,2796.0,runs/rce_top_1ghz_eco2.rst
+eco2_trial_flop0,rce_top_1ghz_eco2,"final, trial: owed grant on spare_c02_flop_0, clear through the read grant's AND4; flat hold +8.7 ps on its scan hop, owed data path +47.5 ps",0.0475,0.0,0.0087,,0,2796.0,runs/rce_top_1ghz_eco2.rst
+eco2_final,rce_top_1ghz_eco2,"final + sign-off (logic, timing, layout, decks; function; record): 13 spares used, 31 nets rerouted of 31, no cell added, moved, resized or removed; only M2-M7 and V1-V6 changed",0.0692,0.0,0.0134,,0,2796.0,runs/rce_top_1ghz_eco2.rst

@@ -155,9 +155,9 @@ and `rce_top_1ghz`, ECO 2's patches with its patched model's tests and the sourc
 `rce_top_1ghz_eco2`, the slice through placement with its equivalence proof, the top through
 placement, early sign-off of both levels and the floorplan check. The sign-off runs and the flow steps
 run side by side (`CI_JOBS`, 6 at a time, each sign-off run in its own folder under `build/ci/`). On a
-clean clone with an empty HOME, `.ci/run` took 10 min 9 s side by side, against 21 min 1 s one step
-after another (both on 2026-12-25 on the same machine: commit be65d0b, and the same tree with the
-side-by-side recipe). The slice's mutant check is the longest step, at about 10 minutes.
+clean clone of commit 03accb3 with an empty HOME, `.ci/run` passed in 9 min 45 s, while the release run
+of release 1.4 was using the same machine (2026-12-25); ECO 2's source and bench checks took 169 s of
+that, side by side with the others. The slice's mutant check is the longest step, at about 10 minutes.
 
 Other targets:
 
@@ -220,8 +220,17 @@ their versions are listed in `tools/README.rst`.
   port budgets).
 - The top's hold repair holds both corners in one session, where a `clk_axi` register takes the slow
   corner's divider latency at the fast corner, so hold paths from `clk_axi` to `clk` look longer to it
-  than to sign-off. The final top's worst hold (+11.5 ps) is such a path; one earlier layout kept a
-  scan hop at +10.6 ps, under release 1.2's +11.2 ps.
+  than to sign-off (review row Q18). Release 1.3's worst hold (+11.5 ps) is such a path; one earlier
+  layout kept a scan hop at +10.6 ps, under release 1.2's +11.2 ps. A metal-only ECO cannot change the
+  repair, so the fix waits for the next base build. ECO 2 put a spare buffer on that path's scan input
+  after the new wires' coupling took it to +11.2 ps.
+- ECO 2 routed 31 nets against its goal of 31, with both repairs that the goal allows. Two trial routes
+  of earlier mappings were made before the goal was committed; the goal was set from the final
+  mapping's count and not changed (run record "Top: ECO 2").
+- The read's 34-cycle bound of release 1.4 is asserted but not reached in the tests: the longest wait
+  seen is 28 `axi_clk` cycles, since no peer op met its worst-case response time.
+- The owed register's clock pin was moved after a trial had read the leaf's slew (34.1 ps at SS), not
+  from a reading made before any flop was chosen; its pin reads 35.5 ps.
 - The slice's routed repairs still pad ends that meet their margin (about 700 cells by the reading of
   review row Q12), and the chains are stitched by location rather than by clock gate; neither was
   changed.
