@@ -116,14 +116,18 @@ eco2-gds-repeat: eco2-layout
 .PHONY: eco2-flat-timing eco2-clock-check eco2-slice-budgets eco2-check-floorplan eco2-check-floorplan-selftest
 .PHONY: eco2-level-shares eco2-scan-shift eco2-xcheck eco2-bench-poppy eco2-mutant-proofs eco2-handoff eco2-gds-repeat
 
-# slack through every used spare, in each mode at the slow and fast corners
+# slack through every used spare, in each mode at the slow and fast corners, timed flat with the grade's
+# slice and period (the sessions run under the grade's settings)
 eco2-paths:
+	$(GRADE_MAKE) eco2-paths-sessions
+
+eco2-paths-sessions:
 	$(call flat_sessions,scripts/eco2_paths.tcl,$(ECO2_CHECKS)/paths,func:slow func:fast shift:slow shift:fast,\
 	  TOP_NETLIST=$(ECO2_BUILD)/final.v TOP_SPEF=$(ECO2_BUILD)/final.spef ECO2_USED=$(ECO2_BUILD)/eco2_used_spares.txt)
 
 # the check must fail on the top of release 1.3, whose spares carry no path
 eco2-paths-selftest:
-	@if $(MAKE) --no-print-directory eco2-paths-base > /dev/null 2>&1; then \
+	@if $(GRADE_MAKE) eco2-paths-base > /dev/null 2>&1; then \
 	  echo "eco2_paths.tcl passed the top of release 1.3"; exit 1; fi
 	@grep -Eq "^FAIL func +slow +spare_c02_oa21_0 +setup +untimed" $(ECO2_CHECKS)/paths/selftest/eco2_paths_func_slow.log
 	@echo "eco2_paths.tcl fails the top of release 1.3, where the used spares carry no path"
@@ -132,7 +136,7 @@ eco2-paths-base:
 	$(call flat_sessions,scripts/eco2_paths.tcl,$(ECO2_CHECKS)/paths/selftest,func:slow,\
 	  TOP_NETLIST=$(GRADE_TOP)/final.v TOP_SPEF=$(GRADE_TOP)/final.spef ECO2_USED=$(ECO2_BUILD)/eco2_used_spares.txt)
 
-.PHONY: eco2-paths eco2-paths-selftest eco2-paths-base
+.PHONY: eco2-paths eco2-paths-sessions eco2-paths-selftest eco2-paths-base
 
 # the splice must refuse a routed file in which a net outside the list carries wiring (the edited DEF, where
 # every other net does)
@@ -179,3 +183,12 @@ eco2-release:
 	echo "eco2-release: release 1.4 signed off on release 1.3's layouts, release 1.2 rebuilt unchanged"
 
 .PHONY: eco2-signoff release eco2-release
+
+# the run record's picture of the changed area, drawn from the ECO'd top
+eco2-doc-picture: eco2-layout
+	@mkdir -p doc/images
+	DEF=$(ECO2_BUILD)/final.def SLICE_LEF=$(GRADE_SLICE)/rce_slice.lef NETS=$(ECO2_BUILD)/eco2_nets.txt \
+	  IMAGE=doc/images/rce_top_1ghz_eco2_area.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit \
+	  flow/rce_top_1ghz_eco2/picture.tcl > $(ECO2_CHECKS)/doc_picture.log 2>&1 || { tail -20 $(ECO2_CHECKS)/doc_picture.log; exit 1; }
+
+.PHONY: eco2-doc-picture

@@ -40,25 +40,41 @@ the goal of 31 (27, and four for two spare-buffer repairs) was committed (7b1228
 arrived after the leaf. The one repair that the goal allows for was made: the second spare BUFx2 on
 that flop's scan input, one more net.
 
+Sign-off of that layout
+-----------------------
+
+A first sign-off run of the groups logic, timing, layout and decks failed only its equivalence check,
+on three spare flops that had taken the clock nets of their gates by name: the resynthesized netlist
+numbers its nets otherwise. ``scripts/spare_netlist.py`` now finds each spare flop's gate by the
+registers that it clocks, and the check passed (6 of 6 items), with the owed register matched to
+``spare_c02_flop_0``. The same run read the top alone at +11.2 ps hold at FF against release 1.3's
++11.5 ps, on release 1.3's worst path (``u_ctx_table.table_rst_n`` to the scan input of
+``u_clock_div.table_rst_n``). Its capture clock, on the spine's tree, arrived 0.7 ps later, by the
+coupling of the new wires, and review row Q8 lets no release lower the top's hold slack. The second
+repair that the goal allows put a spare BUFx2 of cluster c03 (the nearest with a buffer left) on that
+scan input: two nets and c03's tie net, 31 in all.
+
 The final run
 -------------
 
-Twelve spares of cluster c02 are used and 28 nets routed. The router reported no violation, and the
-final stage's checks found no antenna or routing fault::
+Thirteen spares are used and 31 nets routed. The router reported no violation, and the final stage's
+checks found no antenna or routing fault::
 
-    eco2 route: 22043 nets held, 28 to route
+    eco2: 13 spare cells used, 31 nets gain or lose a pin
     [INFO DRT-0199]   Number of violations = 0.
     [INFO ANT-0002] Found 0 net violations.
     [INFO DRT-9903] check_drc: 0 violations.
 
-Flat timing is release 1.3's to the tenth of a picosecond, and every path through a used spare meets
-with room (``make eco2-paths``; the worst are the read data bit 0 at +252.4 ps SS and the scan hops at
-+25.6 ps FF)::
+Flat timing equals release 1.3's at FF and in setup (``make eco2-flat-timing``)::
 
-    PASS func slow: setup 57.4 ps, hold 35.9 ps
-    PASS func fast: setup 248.3 ps, hold 13.5 ps
-    PASS shift slow: setup 791.8 ps, hold 35.9 ps
+    PASS func slow: setup 57.4 ps, hold 35.4 ps
+    PASS func fast: setup 248.7 ps, hold 13.5 ps
+    PASS shift slow: setup 791.8 ps, hold 35.4 ps
     PASS shift fast: setup 895.5 ps, hold 13.5 ps
+
+Every path through a used spare meets (``make eco2-paths``). The worst are the read data bit 0 at
++138.5 ps SS, the owed register's data at +209.3 ps SS and the scan hops at +25.3 ps FF. The AXI valid
+inputs lose up to 30.6 ps at SS (``axi_wvalid`` +151.8 ps against +182.4 ps in release 1.3).
 
 The owed register's clock pin reads 35.5 ps of slew at SS (34.1 ps at the leaf's other pins, limit
 70 ps) and arrives 505.1 ps after the clock source, 3.1 ps after the ready registers on the same leaf.
@@ -74,34 +90,35 @@ eco2-gds-diff``)::
 
 .. figure:: ../doc/images/rce_top_1ghz_eco2_area.png
 
-   The changed area: the spine logic of the AXI block (left) and cluster c02 (centre right), with the
-   28 routed nets highlighted over the cells.
+   The changed area of the final layout (x 79 to 151 um, y 101 to 123 um): the spine logic of the AXI
+   block (left), cluster c02 (centre) and the c03 buffer (right), with the 31 routed nets highlighted
+   over the cells (``flow/rce_top_1ghz_eco2/picture.tcl``).
 
-Sign-off
---------
-
-A first sign-off run of the groups logic, timing, layout and decks failed only its equivalence check,
-on three spare flops that had taken the clock nets of their gates by name: the resynthesized netlist
-numbers its nets otherwise. ``scripts/spare_netlist.py`` now finds each spare flop's gate by the
-registers that it clocks, and the check passed (6 of 6 items), with the owed register matched to
-``spare_c02_flop_0``.
-
-.. list-table::
+.. list-table:: Top alone (sign-off) and flat
    :header-rows: 1
    :widths: 40 30 30
 
    * - figure
      - release 1.3
      - release 1.4
-   * - flat setup SS, hold FF (func)
-     - +57.4 ps, +13.5 ps
-     - +57.4 ps, +13.5 ps
+   * - setup SS: top alone, flat
+     - +69.8 ps, +57.4 ps
+     - +69.2 ps, +57.4 ps
+   * - hold FF: top alone, flat
+     - +11.5 ps, +13.5 ps
+     - +13.4 ps, +13.5 ps
+   * - power, block (workload at TT)
+     - 124.60 mW
+     - 124.61 mW
    * - cells, spares unused
      - 20,884, 264
-     - 20,884, 252
+     - 20,884, 251
    * - nets rerouted (goal 31)
      - -
-     - 28
+     - 31
    * - changed layers
      - -
      - M2 to M7, V1 to V6
+
+Not done: the owed register's leaf was chosen before its slew with the new pin had been read; the
+slew was read on the routed trials and the final layout.

@@ -30,8 +30,8 @@ project's own checks, from the runs named in the run record "Top: ECO 2".
 |---|---|---|
 | setup slack SS: top alone, flat | +69.8 ps, +57.4 ps | +69.2 ps, +57.4 ps |
 | hold slack FF: top alone, flat | +11.5 ps, +13.5 ps | +13.4 ps, +13.5 ps |
-| worst setup from AXIVALID inputs at SS: aw, w, ar | +457.7, +404.4, +490.5 ps | +430.3, +373.8, +486.2 ps |
-| worst setup, hold through a used spare (SS, FF) | none | +249.5 ps (read data bit 0), +25.3 ps (a scan hop buffer) |
+| worst setup from the AXI valid inputs at SS: `axi_awvalid`, `axi_wvalid`, `axi_arvalid` | +235.7, +182.4, +268.5 ps | +208.3, +151.8, +264.2 ps |
+| worst setup, hold through a used spare (SS, FF) | none | +138.5 ps (read data bit 0), +25.3 ps (a scan hop buffer) |
 | owed register's clock pin: slew SS, arrival SS | none | 35.5 ps (limit 70 ps), 505.1 ps (clk_axi insertion 532.2 ps, skew 51.9 ps, as in 1.3) |
 | spares used, by kind | none | 2 INVx2, 2 OA21x2, 2 AO21x1, 2 NOR2x1, 1 NAND2x1, 3 BUFx2, 1 SDFHx1 |
 | cells added, removed, moved, resized | none | 0, 0, 0, 0 |
