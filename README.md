@@ -161,9 +161,9 @@ and `rce_top_1ghz`, ECO 2's patches with its patched model's tests and the sourc
 `rce_top_1ghz_eco2`, the slice through placement with its equivalence proof, the top through
 placement, early sign-off of both levels and the floorplan check. The sign-off runs and the flow steps
 run side by side (`CI_JOBS`, 6 at a time, each sign-off run in its own folder under `build/ci/`). On a
-clean clone of commit 03accb3 with an empty HOME, `.ci/run` passed in 9 min 45 s, while the release run
-of release 1.4 was using the same machine (2026-12-25); ECO 2's source and bench checks took 169 s of
-that, side by side with the others. The slice's mutant check is the longest step, at about 10 minutes.
+clean clone of commit 7c5e2b5 with an empty HOME, `.ci/run` passed in 8 min 17 s (2026-12-25), and in
+9 min 45 s on 03accb3 while the release run was using the same machine; ECO 2's source and bench
+checks run side by side with the others. The slice's mutant check is the longest step, at about 10 minutes.
 
 Other targets:
 
