@@ -286,15 +286,17 @@ Contents
 Main figures
 ============
 
-Release 1.4's figures come from ``make release`` on a clean clone of commit 03accb3 (run record
+Release 1.4's figures come from ``make release`` on a clean clone of commit 58a7b95 (run record
 "Release 1.4"), which rebuilt release 1.3's layouts against their checksums, built the ECO'd top on
-them and gave SIGNOFF PASS at ``rce_slice_1ghz`` (29 checks passed) and ``rce_top_1ghz_eco2`` (31
-passed, goals and record included) under the release bars. Every own check on the ECO'd top passed
-but ``eco2-paths``, whose recipe timed outside the grade's settings; it passed after the fix (commit
-6cd7dcc) in the same build, and a whole release run of the fixed tree has not been made. The ECO'd
-top keeps release 1.3's flat timing (+57.4 ps setup at SS, +13.5 ps hold at FF), holds +13.4 ps alone
-at FF (1.3: +11.5 ps) and +69.2 ps setup alone at SS (1.3: +69.8 ps), and draws 124.61 mW on the
-workload (1.3: 124.60 mW). The README gives the ECO's figures beside release 1.3's.
+them, gave SIGNOFF PASS at ``rce_slice_1ghz`` (29 checks passed) and ``rce_top_1ghz_eco2`` (31 passed,
+goals and record included) under the release bars, passed every own check on the ECO'd top and rebuilt
+release 1.2's layouts against their checksums, in 1 h 48 min. Its last line reads ``eco2-release:
+release 1.4 signed off on release 1.3's layouts, release 1.2 rebuilt unchanged``. An earlier release
+run of commit 03accb3 failed in ``eco2-paths``, whose recipe timed outside the grade's settings, and
+led to the fix in commit 6cd7dcc. The ECO'd top keeps release 1.3's flat timing (+57.4 ps setup at SS,
++13.5 ps hold at FF), holds +13.4 ps alone at FF (1.3: +11.5 ps) and +69.2 ps setup alone at SS (1.3:
++69.8 ps), and draws 124.61 mW on the workload (1.3: 124.60 mW). The README gives the ECO's figures
+beside release 1.3's.
 
 Release 1.3's figures come from ``make release`` on a clean clone (run record "Release 1.3"), which
 built both grade levels, signed them off under the release bars, ran every check of the project's own

@@ -1,26 +1,12 @@
 Release 1.4
 ===========
 
-``make release`` ran with the default thread counts on a clean clone of commit 03accb3, with ``build/``
-a link to an empty folder, in 1 h 46 min (6,386 s). It rebuilt release 1.3's slice and top from synthesis to GDS and checked
-their final DEF and GDS against ``runs/release_1_3_layouts.sha256``, built the ECO'd top on them,
-resynthesized the patched RTL, ran the sign-off command on ``rce_slice_1ghz`` and ``rce_top_1ghz_eco2``
-under the release bars, ran every check of the project's own on the ECO'd top, and rebuilt release
-1.2's layouts against their checksums. It failed in one step of its own checks, ``eco2-paths`` and
-its self-test, and so did not pass as a whole. The recipe ran the timer sessions outside the grade's
-settings, so they looked for the base slice's netlist, which a clean clone builds only later, and
-would have timed the 1,111 ps period::
-
-    FAIL func fast: build/rce_slice/final.v is missing
-    eco2-signoff: failed: eco2-paths eco2-paths-selftest
-    EXIT 2 after 6386 s
-
-Commit 6cd7dcc runs the sessions under the grade's settings. In the same clone, updated to it, with
-the release's build folder, both steps then passed (``make eco2-paths eco2-paths-selftest``, exit 0).
-A whole ``make release`` of the fixed tree on a clean clone has not been run. The commits after 6cd7dcc
-change documents only.
-
-::
+``make release`` ran with the default thread counts on a clean clone of commit 58a7b95, with ``build/``
+a link to an empty folder, and passed in 1 h 48 min (6,504 s). It rebuilt release 1.3's slice and top
+from synthesis to GDS and checked their final DEF and GDS against ``runs/release_1_3_layouts.sha256``,
+built the ECO'd top on them, resynthesized the patched RTL, ran the sign-off command on
+``rce_slice_1ghz`` and ``rce_top_1ghz_eco2`` under the release bars, ran every check of the project's
+own on the ECO'd top, and rebuilt release 1.2's layouts against their checksums::
 
     rce_slice_1ghz/final.def: OK
     rce_slice_1ghz/final.gds: OK
@@ -29,6 +15,21 @@ change documents only.
     eco2: 13 spare cells used, 31 nets gain or lose a pin
     SIGNOFF PASS rce_slice_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS rce_top_1ghz_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+    eco2-signoff: both levels and every check passed
+    eco2-release: release 1.4 signed off on release 1.3's layouts, release 1.2 rebuilt unchanged
+    EXIT 0 after 6504 s
+
+An earlier release run, on a clean clone of commit 03accb3 (1 h 46 min), gave the same sign-off
+results but failed in one step of its own checks, ``eco2-paths`` and its self-test. The recipe ran
+the timer sessions outside the grade's settings, so they looked for the base slice's netlist, which a
+clean clone builds only later, and would have timed the 1,111 ps period::
+
+    FAIL func fast: build/rce_slice/final.v is missing
+    eco2-signoff: failed: eco2-paths eco2-paths-selftest
+    EXIT 2 after 6386 s
+
+Commit 6cd7dcc runs the sessions under the grade's settings, and the run of 58a7b95 passed them. The
+commits between 6cd7dcc and 58a7b95 change documents only.
 
 The ECO'd top's final DEF (``9daf3eef...``), GDS (``55ff6831...``) and equivalence netlist equal those
 of the working build that recorded the figures, byte for byte.
@@ -36,7 +37,8 @@ of the working build that recorded the figures, byte for byte.
 Sign-off of the ECO'd top
 -------------------------
 
-Goals (8 of 8) and the record check (17 of 17) passed. From the run's report::
+Goals (8 of 8) and the record check (17 of 17) passed in both runs. From the report of the run of
+58a7b95::
 
     cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0, nets_rerouted 31 (goal 31)
     setup_slack_ns=0.069195 hold_slack_ns=0.013434 power_mw=124.61

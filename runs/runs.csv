@@ -56,4 +56,5 @@ grade_top_roots_bufx12f,rce_top_1ghz,"final, scratch build with the gate-root si
 eco2_trial_flop1,rce_top_1ghz_eco2,"final, trial: owed grant on spare_c02_flop_1; flat hold -7.0 ps on its scan hop from a gated clk_axi branch",0.0575,0.0,-0.0070,,0,2796.0,runs/rce_top_1ghz_eco2.rst
 eco2_trial_flop0,rce_top_1ghz_eco2,"final, trial: owed grant on spare_c02_flop_0, clear through the read grant's AND4; flat hold +8.7 ps on its scan hop, owed data path +47.5 ps",0.0475,0.0,0.0087,,0,2796.0,runs/rce_top_1ghz_eco2.rst
 eco2_final,rce_top_1ghz_eco2,"final + sign-off (logic, timing, layout, decks; function; record): 13 spares used, 31 nets rerouted of 31, no cell added, moved, resized or removed; only M2-M7 and V1-V6 changed",0.0692,0.0,0.0134,,0,2796.0,runs/rce_top_1ghz_eco2.rst
-release_1_4,rce_slice_1ghz and rce_top_1ghz_eco2,"make release on a clean clone of 03accb3 (1 h 46 min): SIGNOFF PASS at both under --release, goals met (31 nets of 31); release 1.3 and 1.2 layouts equal to their checksums; every own check passed but eco2-paths (recipe outside the grade's settings), which passed after 6cd7dcc in the same build",0.0570 slice / 0.0692 top,0.0,0.0132 slice / 0.0134 top,,0,2816.3 slice / 2796.0 top,runs/release_1_4.rst
+release_1_4_first,rce_slice_1ghz and rce_top_1ghz_eco2,"make release on a clean clone of 03accb3 (1 h 46 min): SIGNOFF PASS at both under --release, goals met (31 nets of 31); release 1.3 and 1.2 layouts equal to their checksums; every own check passed but eco2-paths (recipe outside the grade's settings), which passed after 6cd7dcc in the same build",0.0570 slice / 0.0692 top,0.0,0.0132 slice / 0.0134 top,,0,2816.3 slice / 2796.0 top,runs/release_1_4.rst
+release_1_4,rce_slice_1ghz and rce_top_1ghz_eco2,"make release on a clean clone of 58a7b95 (1 h 48 min): SIGNOFF PASS at both under --release, goals met (31 nets of 31); every own check on the ECO'd top passed; release 1.3 and 1.2 layouts equal to their checksums",0.0570 slice / 0.0692 top,0.0,0.0132 slice / 0.0134 top,,0,2816.3 slice / 2796.0 top,runs/release_1_4.rst

@@ -9,28 +9,25 @@ macros, in two speed grades: 900 MHz (release 1.2) and 1.0 GHz (releases 1.3 and
 
 ![routed top of release 1.3, whose metal release 1.4 changes](doc/images/rce_top_1ghz_routed.png)
 
-**Status: release 1.4, signed off at both levels; its release run failed one own check, since fixed.**
-`make release` on a clean clone of commit 03accb3 gave SIGNOFF PASS at `rce_slice_1ghz` (29 passed)
-and `rce_top_1ghz_eco2` (31 passed, the ECO's goals met) under the release bars, rebuilt release 1.3's
-and release 1.2's layouts with their checksums and passed every own check but `eco2-paths`, whose
-recipe timed outside the grade's settings. After the fix (6cd7dcc) that check and its self-test
-passed in the same build; a whole release run of the fixed tree is still to be made (run record
-"Release 1.4"). Release 1.4 is release 1.3 with ECO 2: the idle AXI slave no longer lets writes presented back to back hold a
-waiting read off, since a write granted while ARVALID is high owes the next grant to the read, and ID
-reads 0x52434503 (interface document, AXI4-Lite port). The change is a metal-only ECO on the routed
-1 GHz top: thirteen of its spare cells are rewired and 31 nets routed, every other net, cell, place
-and base layer stays as released in 1.3, and only M2 to M7 and V1 to V6 differ in the GDS. The level
-is `rce_top_1ghz_eco2`, on the slices of release 1.3 (`rce_slice_1ghz`). The ECO is described in the
-specification (ECO 2) and its runs in the run record "Top: ECO 2". Release 1.3 is commit 46594a9, built
-from 16e9340 (run record "Release 1.3"), and release 1.2 is commit 42f08b8; the same tree rebuilds
-both, and `make release` checks their final DEF and GDS against their recorded checksums. The release
-notes say what changed and why.
+**Status: release 1.4, signed off at both levels.**
+`make release` on a clean clone of commit 58a7b95 gave SIGNOFF PASS at `rce_slice_1ghz` (29 passed) and
+`rce_top_1ghz_eco2` (31 passed, the ECO's goals met) under the release bars, passed every own check on
+the ECO'd top, and rebuilt release 1.3's and release 1.2's layouts with their checksums, in 1 h 48 min
+(run record "Release 1.4"). Release 1.4 is release 1.3 with ECO 2: the idle AXI slave no longer lets
+writes presented back to back hold a waiting read off, since a write granted while ARVALID is high owes
+the next grant to the read, and ID reads 0x52434503 (interface document, AXI4-Lite port). The change is
+a metal-only ECO on the routed 1 GHz top: thirteen of its spare cells are rewired and 31 nets routed,
+every other net, cell, place and base layer stays as released in 1.3, and only M2 to M7 and V1 to V6
+differ in the GDS. The level is `rce_top_1ghz_eco2`, on the slices of release 1.3 (`rce_slice_1ghz`).
+The ECO is described in the specification (ECO 2) and its runs in the run record "Top: ECO 2". Release
+1.3 is commit 46594a9, built from 16e9340 (run record "Release 1.3"), and release 1.2 is commit 42f08b8;
+the same tree rebuilds both, and `make release` checks their final DEF and GDS against their recorded
+checksums. The release notes say what changed and why.
 
 ## Release 1.4 against 1.3
 
 Sign-off figures of the top alone (`rce_top_1ghz_eco2` against `rce_top_1ghz`), flat timing and the
-project's own checks. Release 1.4's come from its release run (the AXI paths from the fixed
-`eco2-paths` in the same build), release 1.3's from its own.
+project's own checks. Release 1.4's come from its release run, release 1.3's from its own.
 
 | figure | 1.3 | 1.4 (ECO 2) |
 |---|---|---|
