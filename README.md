@@ -151,16 +151,17 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's source and bench checks on both levels, its mutant check on the slice
-and its coverage check on the top, the reference model's tests, the ECO's patches with the patched
-model's tests and the sign-off command's source and bench checks of `rce_top_eco1`, `rce_slice_1ghz`
-and `rce_top_1ghz`, ECO 2's patches with its patched model's tests and the source and bench checks of
-`rce_top_1ghz_eco2`, the slice through placement with its equivalence proof, the top through
-placement, early sign-off of both levels and the floorplan check. The sign-off runs and the flow steps
-run side by side (`CI_JOBS`, 6 at a time, each sign-off run in its own folder under `build/ci/`). On a
-clean clone of commit 7c5e2b5 with an empty HOME, `.ci/run` passed in 8 min 17 s (2026-12-25), and in
-9 min 45 s on 03accb3 while the release run was using the same machine; ECO 2's source and bench
-checks run side by side with the others. The slice's mutant check is the longest step, at about 10 minutes.
+It runs the sign-off command's source and bench checks on both levels, its mutant check on the slice and
+its coverage check on the top, the reference model's tests, the ECO's patches with the patched model's
+tests and the sign-off command's source and bench checks of `rce_top_eco1`, `rce_slice_1ghz` and
+`rce_top_1ghz`, ECO 2's patches with its patched model's tests and the source and bench checks of
+`rce_top_1ghz_eco2`, the slice through placement with its equivalence proof, the top through placement,
+early sign-off of both levels and the floorplan check. The sign-off runs and the flow steps run side by
+side (`CI_JOBS`, 6 at a time, each sign-off run in its own folder under `build/ci/`). On a clean clone
+of commit 8ad8bf3 with an empty HOME, `.ci/run` passed in 8 min 20 s (2026-12-26), and in 9 min 45 s on
+03accb3 while a release run was using the same machine; ECO 2's source and bench checks run side by side
+with the others. The slice's sources and bench with its mutant check is the longest step, at 8 min 13 s
+in that run.
 
 Other targets:
 
