@@ -173,8 +173,6 @@ eco2-signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "eco2-signoff: failed:$$failed"; exit 1; fi; echo "eco2-signoff: both levels and every check passed"
 
-release: eco2-release
-
 eco2-release:
 	@failed=""; \
 	$(MAKE) --no-print-directory eco2-signoff SIGNOFF_RUN_FLAGS=--release || failed="$$failed eco2-signoff"; \
@@ -182,7 +180,7 @@ eco2-release:
 	if [ -n "$$failed" ]; then echo "eco2-release: failed:$$failed"; exit 1; fi; \
 	echo "eco2-release: release 1.4 signed off on release 1.3's layouts, release 1.2 rebuilt unchanged"
 
-.PHONY: eco2-signoff release eco2-release
+.PHONY: eco2-signoff eco2-release
 
 # the run record's picture of the changed area, drawn from the ECO'd top
 eco2-doc-picture: eco2-layout

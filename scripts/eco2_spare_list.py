@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Mark the spares that ECO 2 uses in the top's spare list, with their new function.
+"""Mark the spares that the ECOs use in the top's spare list, with their new function.
 
 The list is rewritten with a last column, use, which is "unused" or the
 function that the ECO's map gives. Every spare of the map must be in the list.
