@@ -1,4 +1,5 @@
-# continuous integration: sources and bench, model, the patched sources and bench of ECO 1, of the 1 GHz grade and of ECO 2,
+# continuous integration: sources and bench, model, the patched sources and bench of ECO 1, of the 1 GHz grade, of ECO 2
+# and of ECO 3 at both grades,
 # placed slice and its proof, placed top, early sign-off of both levels, and the floorplan targets
 CI_THREADS ?= 4
 # Coverage runs on the top, whose bench reaches every module; the slice's mutants stand in for the top's,
@@ -16,7 +17,7 @@ endef
 # The sign-off checks and the flow steps do not depend on one another, so they run side by side, each
 # sign-off run in a folder of its own; --output-sync keeps each one's lines together, and -k runs them all
 # before a failure is reported.
-CI_JOBS ?= 6
+CI_JOBS ?= 8
 CI_OUT = $(BUILD)/ci
 
 ci:
@@ -27,8 +28,9 @@ ci:
 	$(call ci_step,ECO 1 reference model,python3 -m pytest -q $(ECO_SRC)/model)
 	$(call ci_step,ECO 2 patch,$(MAKE) --no-print-directory eco2-source)
 	$(call ci_step,ECO 2 reference model,python3 -m pytest -q $(ECO2_SRC)/model)
+	$(call ci_step,ECO 3 patches,$(MAKE) --no-print-directory eco3-source)
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target ci-slice ci-top ci-eco ci-grade-slice ci-grade-top ci-eco2 ci-flow; \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target ci-slice ci-top ci-eco ci-grade-slice ci-grade-top ci-eco2 ci-eco3 ci-eco3g ci-flow; \
 	status=$$?; echo "== ci: side by side took $$(( $$(date +%s) - start )) s"; exit $$status
 
 ci-slice:
@@ -49,6 +51,12 @@ ci-grade-top:
 ci-eco2:
 	$(call ci_step,ECO 2 sources and bench,$(SIGNOFF) run signoff/rce_top_1ghz_eco2.toml --only $(CI_ONLY) --out $(CI_OUT)/rce_top_1ghz_eco2)
 
+ci-eco3:
+	$(call ci_step,ECO 3 sources and bench at 900 MHz,$(SIGNOFF) run signoff/rce_top_eco3.toml --only $(CI_ONLY) --out $(CI_OUT)/rce_top_eco3)
+
+ci-eco3g:
+	$(call ci_step,ECO 3 sources and bench at 1 GHz,$(SIGNOFF) run signoff/rce_top_1ghz_eco3.toml --only $(CI_ONLY) --out $(CI_OUT)/rce_top_1ghz_eco3)
+
 ci-flow:
 	$(call ci_step,slice through placement,$(MAKE) --no-print-directory slice-place THREADS=$(CI_THREADS))
 	$(call ci_step,slice equivalence,$(MAKE) --no-print-directory slice-equivalence THREADS=$(CI_THREADS))
@@ -57,4 +65,4 @@ ci-flow:
 	$(call ci_step,top early sign-off,$(SIGNOFF) run signoff/rce_top.toml --early $(BUILD)/rce_top/placed.def -D slice=$(BUILD)/rce_top/slice_stub --out $(CI_OUT)/rce_top_early)
 	$(call ci_step,floorplan targets,$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest)
 
-.PHONY: ci ci-slice ci-top ci-eco ci-grade-slice ci-grade-top ci-eco2 ci-flow
+.PHONY: ci ci-slice ci-top ci-eco ci-grade-slice ci-grade-top ci-eco2 ci-eco3 ci-eco3g ci-flow

@@ -164,11 +164,13 @@ eco3g-paths-sessions:
 # the check must fail on the tops that the ECO starts from: release 1.2's lacks the new cells, and the spares
 # of release 1.4 carry no path
 eco3-paths-selftest:
-	@if $(call flat_sessions,scripts/eco3_paths.tcl,$(ECO3_CHECKS)/paths/selftest,func:slow,\
-	    TOP_NETLIST=$(ECO_BUILD)/final.v TOP_SPEF=$(ECO_BUILD)/final.spef ECO_CELLS=$(ECO3_BUILD)/eco3_cells.txt) \
-	    > /dev/null 2>&1; then echo "eco3_paths.tcl passed the top of release 1.2"; exit 1; fi
+	@if $(BASE_MAKE) eco3-paths-base > /dev/null 2>&1; then echo "eco3_paths.tcl passed the top of release 1.2"; exit 1; fi
 	@grep -q "^FAIL func slow: no cell eco3_toggle_next_gate" $(ECO3_CHECKS)/paths/selftest/eco3_paths_func_slow.log
 	@echo "eco3_paths.tcl fails the top of release 1.2, which lacks the new cells"
+
+eco3-paths-base:
+	$(call flat_sessions,scripts/eco3_paths.tcl,$(ECO3_CHECKS)/paths/selftest,func:slow,\
+	  TOP_NETLIST=$(ECO_BUILD)/final.v TOP_SPEF=$(ECO_BUILD)/final.spef ECO_CELLS=$(ECO3_BUILD)/eco3_cells.txt)
 
 eco3g-paths-selftest:
 	@if $(GRADE_MAKE) eco3g-paths-base > /dev/null 2>&1; then echo "eco3_paths.tcl passed the top of release 1.4"; exit 1; fi
@@ -220,7 +222,7 @@ eco3g-gds-diff:
 .PHONY: eco3-flat-timing eco3g-flat-timing eco3-clock-check eco3g-clock-check eco3-slice-budgets eco3g-slice-budgets
 .PHONY: eco3-level-shares eco3g-level-shares eco3-scan-shift eco3g-scan-shift eco3-xcheck eco3g-xcheck
 .PHONY: eco3-bench-poppy eco3g-bench-poppy eco3-mutant-proofs eco3g-mutant-proofs eco3-check-floorplan eco3g-check-floorplan
-.PHONY: eco3-paths eco3g-paths eco3g-paths-sessions eco3-paths-selftest eco3g-paths-selftest eco3g-paths-base
+.PHONY: eco3-paths eco3g-paths eco3g-paths-sessions eco3-paths-selftest eco3g-paths-selftest eco3-paths-base eco3g-paths-base
 .PHONY: eco3-handoff eco3g-handoff eco3-gds-repeat eco3g-gds-repeat eco3g-gds-diff
 
 # releases 1.2.1 and 1.4.1: both ECO'd tops from release 1.2's and release 1.4's layouts, which are rebuilt and held
