@@ -86,7 +86,8 @@ layers = ["M8", "M9", "V7", "V8"]
 reason = "release 1.4.1 changes only metal and via masks below M8"
 
 # The mapping gives 17 nets that gain or lose a pin: the four spares' inputs and outputs, the nets that they
-# leave, and the tie nets that their inputs leave.
+# leave, and the tie nets that their inputs leave. The hold repair of release 1.4's worst hold path, a spare
+# buffer on the scan input of u_core_reset_sync.rst_n[3], adds three.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -105,4 +106,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 17
+max = 20

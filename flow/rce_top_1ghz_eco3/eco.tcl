@@ -49,14 +49,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-# spares that release 1.4 uses are taken already
+# spares that release 1.4 uses are taken already, a scan input counting as a load (the buffers on scan hops)
 set taken {}
 set spare_map {}
 foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]]} continue
     foreach term [$inst getITerms] {
-        if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [llength [functional_loads [$term getNet]]]} {
-            lappend taken $inst
+        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+        foreach load [[$term getNet] getITerms] {
+            if {[$load isInputSignal]} { lappend taken $inst; break }
         }
     }
 }
@@ -155,6 +156,16 @@ reconnect $gate A $flush_done_n
 reconnect $gate B $flush_wait
 reconnect $gate Y $flush_set
 reconnect $flush_done_gate C $flush_set
+
+# Repair: release 1.4's worst hold path at FF, the scan hop from u_core_reset_sync.rst_n[4] to
+# u_core_reset_sync.rst_n[3] (+13.43 ps), lost 0.06 ps in a trial to the new wires' coupling on the capture
+# clock's leaf, and no release may lower the top's hold slack, so that scan input takes a spare buffer.
+set reset_copy [register {u_core_reset_sync.rst_n\[3\]}]
+set reset_scan [new_net eco3_core_reset_scan_in]
+set buffer [take_spare buf [list $reset_copy] "scan input of u_core_reset_sync.rst_n\[3\], for hold (repair)"]
+reconnect $buffer A [pin_net $reset_copy SI]
+reconnect $buffer Y $reset_scan
+reconnect $reset_copy SI $reset_scan
 
 # the replaced gates keep their inputs and have no load now
 foreach inst [list $toggle_next_gate $flush_done_term] {
