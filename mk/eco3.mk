@@ -149,7 +149,7 @@ eco3g-check-floorplan:
 	  --slice-def $(GRADE_SLICE)/final.def $(FLOORPLAN_LEFS) --lef $(GRADE_SLICE)/rce_slice.lef --spares \
 	  --settings 'flow/rce_top/*.tcl' --settings 'flow/rce_top_1ghz_eco3/*.tcl' --used-spares $(ECO3G_BUILD)/used_spares.txt
 
-# slack through every cell that the ECO added or used, in each mode at the slow and fast corners
+# slack through every cell that the ECO added, used or rewired, in each mode at the slow and fast corners
 eco3-paths:
 	$(call flat_sessions,scripts/eco3_paths.tcl,$(ECO3_CHECKS)/paths,func:slow func:fast shift:slow shift:fast,\
 	  TOP_NETLIST=$(ECO3_BUILD)/final.v TOP_SPEF=$(ECO3_BUILD)/final.spef ECO_CELLS=$(ECO3_BUILD)/eco3_cells.txt)
@@ -159,14 +159,14 @@ eco3g-paths:
 
 eco3g-paths-sessions:
 	$(call flat_sessions,scripts/eco3_paths.tcl,$(ECO3G_CHECKS)/paths,func:slow func:fast shift:slow shift:fast,\
-	  TOP_NETLIST=$(ECO3G_BUILD)/final.v TOP_SPEF=$(ECO3G_BUILD)/final.spef ECO_CELLS=$(ECO3G_BUILD)/eco3_used_spares.txt)
+	  TOP_NETLIST=$(ECO3G_BUILD)/final.v TOP_SPEF=$(ECO3G_BUILD)/final.spef ECO_CELLS=$(ECO3G_BUILD)/eco3_cells.txt)
 
-# the check must fail on the tops that the ECO starts from: release 1.2's lacks the new cells, and the spares
+# the check must fail on the tops that the ECO starts from: release 1.2's lacks the new cell, and the spares
 # of release 1.4 carry no path
 eco3-paths-selftest:
 	@if $(BASE_MAKE) eco3-paths-base > /dev/null 2>&1; then echo "eco3_paths.tcl passed the top of release 1.2"; exit 1; fi
-	@grep -q "^FAIL func slow: no cell eco3_toggle_next_gate" $(ECO3_CHECKS)/paths/selftest/eco3_paths_func_slow.log
-	@echo "eco3_paths.tcl fails the top of release 1.2, which lacks the new cells"
+	@grep -q "^FAIL func slow: no cell eco3_flush_inject_gate" $(ECO3_CHECKS)/paths/selftest/eco3_paths_func_slow.log
+	@echo "eco3_paths.tcl fails the top of release 1.2, which lacks the new cell"
 
 eco3-paths-base:
 	$(call flat_sessions,scripts/eco3_paths.tcl,$(ECO3_CHECKS)/paths/selftest,func:slow,\
@@ -174,12 +174,12 @@ eco3-paths-base:
 
 eco3g-paths-selftest:
 	@if $(GRADE_MAKE) eco3g-paths-base > /dev/null 2>&1; then echo "eco3_paths.tcl passed the top of release 1.4"; exit 1; fi
-	@grep -Eq "^FAIL func +slow +spare_c03_oa21_1 +setup +untimed" $(ECO3G_CHECKS)/paths/selftest/eco3_paths_func_slow.log
+	@grep -Eq "^FAIL func +slow +spare_c00_nand2_0 +setup +untimed" $(ECO3G_CHECKS)/paths/selftest/eco3_paths_func_slow.log
 	@echo "eco3_paths.tcl fails the top of release 1.4, where the spares that ECO 3 uses carry no path"
 
 eco3g-paths-base:
 	$(call flat_sessions,scripts/eco3_paths.tcl,$(ECO3G_CHECKS)/paths/selftest,func:slow,\
-	  TOP_NETLIST=$(ECO2_BUILD)/final.v TOP_SPEF=$(ECO2_BUILD)/final.spef ECO_CELLS=$(ECO3G_BUILD)/eco3_used_spares.txt)
+	  TOP_NETLIST=$(ECO2_BUILD)/final.v TOP_SPEF=$(ECO2_BUILD)/final.spef ECO_CELLS=$(ECO3G_BUILD)/eco3_cells.txt)
 
 # hand-off sets; at 1 GHz with the spare lists, the top's naming the used spares and their function, and the
 # slice's budget views of release 1.3, which both ECOs leave as they are

@@ -85,9 +85,10 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
 layers = ["M8", "M9", "V7", "V8"]
 reason = "release 1.4.1 changes only metal and via masks below M8"
 
-# The mapping gives 17 nets that gain or lose a pin: the four spares' inputs and outputs, the nets that they
-# leave, and the tie nets that their inputs leave. The hold repair of release 1.4's worst hold path, a spare
-# buffer on the scan input of u_core_reset_sync.rst_n[3], adds three.
+# The mapping gives 16 nets that gain or lose a pin: the spares' inputs and outputs, the nets that they
+# leave, the tie nets that their inputs leave, and the toggle gate's input that moves to hold[0]. Three of
+# them are the hold repair of release 1.4's worst hold path, a spare buffer on the scan input of
+# u_core_reset_sync.rst_n[3].
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -106,4 +107,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 20
+max = 16

@@ -78,11 +78,12 @@ workload = "test=workload"
 start = "build/rce_top_eco1/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
-# ECO plan: two cells for the edits and four buffers of the repair on their long nets; the nine nets that the
-# edits touch and the four that the buffers add are routed
+# ECO plan: one cell for the edits and four buffers of the repair on the long flush nets; the six nets that
+# the edits touch and the four that the buffers add are routed, and the router moved one more net beside
+# them in the partial sign-off run from which the nets goal was set
 [[goal]]
 figure = "cells_added"
-max = 6
+max = 5
 
 [[goal]]
 figure = "cells_removed"
@@ -94,4 +95,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 13
+max = 11

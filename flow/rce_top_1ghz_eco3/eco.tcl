@@ -19,7 +19,7 @@ set joint_reset [pin_net [driver_of $toggle_next_gate B INV*] A]
 if {![same_literals [literals $joint_reset and] {u_core_reset_sync.rst_n[0] 0 u_axi_reset_sync.synced 0}]} {
     error "[$joint_reset getName] is not the joint reset"
 }
-set hold_top_n [pin_net [register {u_clock_div.hold\[3\]}] QN]
+set hold_odd_n [pin_net [register {u_clock_div.hold\[0\]}] QN]
 
 # flush of an AXI reset
 # Its inverted request is one clause of the four registers, which loads the route registers. The flush flag
@@ -118,15 +118,10 @@ proc new_net {name} {
     return $net
 }
 
-# toggle cleared at the end of a joint reset, free-running otherwise
-# next = NOT toggle AND (joint reset OR NOT hold[3]), so it runs through the joint reset too
-set toggle_next [new_net eco3_toggle_next]
-set gate [take_spare oa21 [list $toggle $toggle_next_gate] "divider toggle next state"]
-reconnect $gate A1 $joint_reset
-reconnect $gate A2 $hold_top_n
-reconnect $gate B $toggle_n
-reconnect $gate Y $toggle_next
-reconnect $toggle D $toggle_next
+# toggle cleared while the count after a joint reset is odd, free-running otherwise
+# next = NOT toggle AND NOT hold[0]: the AND2 keeps its place and takes hold[0]'s inverted output in place of
+# the inverted joint reset
+reconnect $toggle_next_gate B $hold_odd_n
 
 # flush request held while a command accepted before cmd_ready fell is in the input or lookup register
 # The gate stands by the two registers at the command port, whose weak outputs reached a spare by the flush
@@ -167,8 +162,8 @@ reconnect $buffer A [pin_net $reset_copy SI]
 reconnect $buffer Y $reset_scan
 reconnect $reset_copy SI $reset_scan
 
-# the replaced gates keep their inputs and have no load now
-foreach inst [list $toggle_next_gate $flush_done_term] {
+# the replaced gate keeps its inputs and has no load now
+foreach inst [list $flush_done_term] {
     set output [pin_net $inst Y]
     if {[llength [$output getITerms]] != 1} { error "[$output getName] still has loads" }
 }
@@ -185,6 +180,9 @@ foreach entry $spare_map {
 close $report
 set report [open $out/eco3_used_spares.txt w]
 puts $report [join [lmap entry $spare_map { lindex $entry 0 }] \n]
+close $report
+set report [open $out/eco3_cells.txt w]
+puts $report [join [concat [lmap entry $spare_map { lindex $entry 0 }] [list [$toggle_next_gate getName]]] \n]
 close $report
 
 # nets that gain or lose a pin lose their wires

@@ -74,15 +74,13 @@ set joint_reset [pin_net [driver_of $toggle_next_gate B INV*] A]
 if {![same_literals [literals $joint_reset and] {u_core_reset_sync.rst_n[0] 0 u_axi_reset_sync.synced 0}]} {
     error "[$joint_reset getName] is not the joint reset"
 }
-set hold_top_n [pin_net [register {u_clock_div.hold\[3\]}] QN]
+set hold_odd_n [pin_net [register {u_clock_div.hold\[0\]}] QN]
 
-# toggle cleared at the end of a joint reset, free-running otherwise
-# next = NOT toggle AND (joint reset OR NOT hold[3]), so it runs through the joint reset too
-set toggle_next [new_net eco3_toggle_next]
-set toggle_gate [new_cell OA21x2_ASAP7_75t_R eco3_toggle_next_gate \
-    [list A1 $joint_reset A2 $hold_top_n B $toggle_n Y $toggle_next]]
-set left_nets [list [pin_net $toggle D]]
-move_loads [list [$toggle findITerm D]] $toggle_next
+# toggle cleared while the count after a joint reset is odd, free-running otherwise
+# next = NOT toggle AND NOT hold[0]: the AND2 keeps its place and takes hold[0]'s inverted output in place of
+# the inverted joint reset
+set left_nets [list [pin_net $toggle_next_gate B] $hold_odd_n]
+move_loads [list [$toggle_next_gate findITerm B]] $hold_odd_n
 
 # flush of an AXI reset
 # Its request is one cube of the four registers, which loads the flush flag and the route registers. It is
@@ -96,10 +94,6 @@ set inject_held [new_net eco3_flush_inject]
 set flush_gate [new_cell AND3x1_ASAP7_75t_R eco3_flush_inject_gate \
     [list A $inject B $accepting_n C $in_valid_n Y $inject_held]]
 move_loads $inject_loads $inject_held
-
-# the replaced gate keeps its inputs and has no load now
-set output [pin_net $toggle_next_gate Y]
-if {[llength [$output getITerms]] != 1} { error "[$output getName] still has loads" }
 
 # places of the new cells
 # Each stands at the middle of the cells that drive its inputs and take its output.
@@ -143,7 +137,7 @@ foreach inst $new_cells {
 }
 
 # route the touched nets again, every other wire as it is
-# The old next state of the toggle is touched too, since its wire still reaches the flop's D pin.
+# The toggle gate's old and new input nets are touched too, since no new cell joins them.
 set touched $left_nets
 foreach inst $new_cells {
     foreach term [$inst getITerms] {
@@ -211,5 +205,6 @@ foreach inst [$block getInsts] {
         puts $report [$inst getName]
     }
 }
+puts $report [$toggle_next_gate getName]
 close $report
 write_db $out/eco.odb
