@@ -7,6 +7,7 @@ GATESIM_THREADS ?= 4
 GATESIM_SIM = poppy sim -nospecify --timescale 1ns/1ps --threads $(GATESIM_THREADS) --build-threads $(GATESIM_THREADS)
 SCAN_SHIFT_BUILD := $(BUILD)/scan_shift
 XCHECK_BUILD := $(BUILD)/xcheck
+XCHECK_TOP_FLAGS ?=
 
 # one level: copy the netlists, write the bench, simulate, judge
 # $(1) script, $(2) folder, $(3) module, $(4) netlist, $(5) slice netlist, $(6) bench, $(7) prepare options,
@@ -65,7 +66,7 @@ xcheck:
 	@fails=0; \
 	( $(call gatesim_run,xcheck,$(XCHECK_BUILD)/rce_slice,rce_slice,$(GATESIM_SLICE_NETLIST),,xcheck_tb,,check) ) || \
 	  fails=$$((fails + 1)); \
-	( $(call gatesim_run,xcheck,$(XCHECK_BUILD)/rce_top,rce_top,$(GATESIM_TOP_NETLIST),$(GATESIM_SLICE_NETLIST),xcheck_tb,,check) ) || \
+	( $(call gatesim_run,xcheck,$(XCHECK_BUILD)/rce_top,rce_top,$(GATESIM_TOP_NETLIST),$(GATESIM_SLICE_NETLIST),xcheck_tb,$(XCHECK_TOP_FLAGS),check) ) || \
 	  fails=$$((fails + 1)); \
 	[ $$fails -eq 0 ] || { echo "xcheck: $$fails of 2 levels failed"; exit 1; }
 
