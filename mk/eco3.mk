@@ -115,11 +115,16 @@ eco3-scan-shift:
 eco3g-scan-shift:
 	$(GRADE_MAKE) scan-shift GATESIM_TOP_NETLIST=$(ECO3G_BUILD)/final.v SCAN_SHIFT_BUILD=$(ECO3G_CHECKS)/scan_shift
 
+# The divider is cleared a cycle after the joint reset ends, so in four states the first known clk_axi edge,
+# which resets the AXI registers, comes one edge later than in release 1.4, while the AXI domain is still
+# held in reset.
+ECO3_XCHECK = XCHECK_TOP_FLAGS="--release-latency 6"
+
 eco3-xcheck:
-	$(BASE_MAKE) xcheck GATESIM_TOP_NETLIST=$(ECO3_BUILD)/final.v XCHECK_BUILD=$(ECO3_CHECKS)/xcheck
+	$(BASE_MAKE) xcheck GATESIM_TOP_NETLIST=$(ECO3_BUILD)/final.v XCHECK_BUILD=$(ECO3_CHECKS)/xcheck $(ECO3_XCHECK)
 
 eco3g-xcheck:
-	$(GRADE_MAKE) xcheck GATESIM_TOP_NETLIST=$(ECO3G_BUILD)/final.v XCHECK_BUILD=$(ECO3G_CHECKS)/xcheck
+	$(GRADE_MAKE) xcheck GATESIM_TOP_NETLIST=$(ECO3G_BUILD)/final.v XCHECK_BUILD=$(ECO3G_CHECKS)/xcheck $(ECO3_XCHECK)
 
 # the four-state runs of the patched testbench on the patched RTL at each grade's period
 eco3-bench-poppy: $(ECO3_SRC)/applied

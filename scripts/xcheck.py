@@ -124,6 +124,7 @@ endmodule
     sources += [str(Path(options.netlist).resolve()), str(out / "xcheck_tb.sv")]
     (out / "sources.f").write_text("\n".join(sources) + "\n")
     setup = {"top": options.top, "reset_edges": options.reset_edges, "idle_data": options.idle_data, "run": options.run,
+             "release_latency": options.release_latency or LEVELS[options.top]["release_latency"],
              "samples": samples, "widths": {port: len(module.bits(port)) for port in samples}}
     (out / "setup.json").write_text(json.dumps(setup, indent=1))
     print(f"xcheck {options.top}: reset held for {options.reset_edges} edges, {options.run} edges after release, "
@@ -133,7 +134,8 @@ endmodule
 def check(options):
     out = Path(options.out)
     setup = json.loads((out / "setup.json").read_text())
-    top, level = setup["top"], LEVELS[setup["top"]]
+    top, level = setup["top"], dict(LEVELS[setup["top"]])
+    level["release_latency"] = setup.get("release_latency", level["release_latency"])
     reset_edges, edges = setup["reset_edges"], setup["reset_edges"] + setup["run"]
     samples = setup["samples"]
     results = out / "results.txt"
@@ -357,6 +359,7 @@ def main():
     step.add_argument("--reset-edges", type=int, default=8)
     step.add_argument("--run", type=int, default=400)
     step.add_argument("--idle-data", choices=["0", "x"], default="x", help="value of the data inputs")
+    step.add_argument("--release-latency", type=int, help="edges after release before the controls are judged")
     step.add_argument("--out", required=True)
 
     step = commands.add_parser("check", help="judge the sampled outputs")
