@@ -8,10 +8,11 @@ MUTANT_PROOF_TIMEOUT ?= 900
 # module, which the patch makes from a copy of its RTL file. No mutated RTL lives in the repository.
 # Top mutant 21 rewires a reset in rce_top, which its harness wires both ways, so it has no patch, and
 # neither have the proofs of its pipeline model (top_021_*).
-MUTANT_PROOF_INPUTS := $(wildcard formal/*.sv formal/*.patch rtl/*.sv rtl/macros/*.sv) $(BENCH_BUILD)/cells.sv
-
-# MUTANT_SOURCE_ROOT holds the rtl/ folder that the proofs read: the checkout's, or the patched copy of an ECO.
+# MUTANT_SOURCE_ROOT holds the rtl/ folder that the proofs read: the checkout's, or the patched copy of an ECO,
+# whose files are inputs of the proofs too.
 MUTANT_SOURCE_ROOT ?= .
+MUTANT_PROOF_INPUTS := $(wildcard formal/*.sv formal/*.patch rtl/*.sv rtl/macros/*.sv $(MUTANT_SOURCE_ROOT)/rtl/*.sv) \
+  $(BENCH_BUILD)/cells.sv
 
 define mutant_proof_sources
 rm -rf $(1) && mkdir -p $(1)/src
