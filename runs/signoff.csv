@@ -72,6 +72,21 @@ rce_top_1ghz_eco2,setup_slack_ns,0.069195
 rce_top_1ghz_eco2,synth_cells,10255
 rce_top_1ghz_eco2,timed_endpoints,16400
 rce_top_1ghz_eco2,wire_length_um,274469
+rce_top_1ghz_eco3,bench_latency_cycles,13
+rce_top_1ghz_eco3,bench_mpps,1000
+rce_top_1ghz_eco3,cell_area_um2,2795.99
+rce_top_1ghz_eco3,core_area_um2,109411
+rce_top_1ghz_eco3,die_area_um2,114915
+rce_top_1ghz_eco3,excepted_endpoints,8
+rce_top_1ghz_eco3,exceptions,6
+rce_top_1ghz_eco3,hold_slack_ns,0.013532
+rce_top_1ghz_eco3,max_delays_ns,1
+rce_top_1ghz_eco3,period_ns,1
+rce_top_1ghz_eco3,power_mw,124.609
+rce_top_1ghz_eco3,setup_slack_ns,0.069189
+rce_top_1ghz_eco3,synth_cells,10249
+rce_top_1ghz_eco3,timed_endpoints,16400
+rce_top_1ghz_eco3,wire_length_um,274709
 rce_top_eco1,bench_latency_cycles,13
 rce_top_eco1,bench_mpps,900.1
 rce_top_eco1,cell_area_um2,2818.56
@@ -87,3 +102,18 @@ rce_top_eco1,setup_slack_ns,0.117151
 rce_top_eco1,synth_cells,9996
 rce_top_eco1,timed_endpoints,16344
 rce_top_eco1,wire_length_um,269055
+rce_top_eco3,bench_latency_cycles,13
+rce_top_eco3,bench_mpps,900.1
+rce_top_eco3,cell_area_um2,2818.96
+rce_top_eco3,core_area_um2,109411
+rce_top_eco3,die_area_um2,114915
+rce_top_eco3,excepted_endpoints,8
+rce_top_eco3,exceptions,6
+rce_top_eco3,hold_slack_ns,0.011152
+rce_top_eco3,max_delays_ns,1.111
+rce_top_eco3,period_ns,1.111
+rce_top_eco3,power_mw,112.068
+rce_top_eco3,setup_slack_ns,0.116639
+rce_top_eco3,synth_cells,10019
+rce_top_eco3,timed_endpoints,16344
+rce_top_eco3,wire_length_um,269241
