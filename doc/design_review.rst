@@ -13,7 +13,9 @@ requirements, the interface document, the AXI register block's RTL and the top's
 and G1 to G5 from a reading of the plan of the 1 GHz speed grade (release 1.3), given with the
 requirements, the locked limits of both grades and the project's constraints, sign-off configurations
 and specification. M1 to M4 came from a reading of the plan of ECO 2 (release 1.4), given with the
-requirements, the whole plan and read access to release 1.3. Rows Q10 and Q12 to Q14 say how release
+requirements, the whole plan and read access to release 1.3. X1 to X5 came from a reading of the plan of
+ECO 3 (releases 1.2.1 and 1.4.1), given with the specification, the interface document, the patches and
+the ECO'd netlists, with small simulations of the divider and the command ingress. Rows Q10 and Q12 to Q14 say how release
 1.3 closes them, and rows Q16 and Q18 to Q21 how release 1.4 does.
 Test names are those of the testbench runs, the directed cases in ``tests/cases`` and the flow's
 checks.
@@ -162,8 +164,10 @@ checks.
      - With the gate held open through a joint reset (the first fix of R7), ``clk_axi`` ran at the
        full 900 MHz, twice its timed rate, while the AXI registers were in reset.
      - serious
-     - The gate stays closed during a joint reset. After the toggle is released the AXI-domain reset
-       is held for four more ``clk_axi`` edges, so the AXI registers reset on a clock at its timed rate.
+     - The gate is never held open. Up to release 1.4 it stayed closed during a joint reset; from
+       releases 1.2.1 and 1.4.1 the toggle runs at half rate through it (row X1). After a joint reset
+       the AXI-domain reset is held for eight more ``clk`` cycles, so the AXI registers reset on a
+       clock at its timed rate.
      - bench run test=reset_phase; every run checks that ``axi_clk`` is never faster than half the
        ``clk`` rate
    * - S4
@@ -464,3 +468,43 @@ checks.
        (one net) and a buffer from cluster c03 on the top's worst hold path of release 1.3 (three nets,
        its tie net counted), 31 nets in all.
      - sign-off goal ``nets_rerouted`` of ``rce_top_1ghz_eco2`` (31 of 31)
+   * - X1
+     - A core reset that ends in the cycle in which an AXI reset begins reaches the divider as a joint
+       reset of one cycle, since the core reset leaves its synchronizer one stage later. With the
+       toggle cleared in the first cycle after a joint reset, that clear came at *E* + 3 and lost a
+       ``clk_axi`` edge, and ``axi_bvalid`` fell only at *E* + 5 in one phase.
+     - serious
+     - The toggle is cleared while the count after a joint reset is odd, so the first clear comes a
+       cycle later, after the first ``clk_axi`` edge of the AXI reset. The interface document states
+       that this sequence is a joint reset.
+     - side-by-side simulation of 232 reset sequences (``axi_bvalid`` low by *E* + 4 in each);
+       directed case ``core_reset_into_axi_reset``
+   * - X2
+     - The interface document's bound for taking requests after a joint reset (nine ``axi_clk``
+       cycles) was one edge short in one phase of the first divider change.
+     - minor
+     - With the final divider the first request after a joint reset is taken at the same edge as in
+       release 1.4, at most 17 ``clk`` edges after ``axi_rst_n`` is first seen high, within the nine
+       cycles stated.
+     - side-by-side simulation of 232 reset sequences; testbench deadline of every joint reset
+   * - X3
+     - The post case covers posts only: no RETURN, FLUSH, post to a disabled context or post dropped
+       for lack of credit at *E* + 2 or *E* + 3, and the response case releases both resets together.
+     - minor
+     - Not added. Every accepted command is routed ahead of the flush by the same condition (the
+       input and lookup registers empty and ``accepting`` low), which the reading checked for every
+       subset of commands accepted at *E* to *E* + 3.
+     - ``posts_at_axi_reset``; open item of the README
+   * - X4
+     - The one-cycle joint reset of X1 also clears the context slice fields, which an AXI reset alone
+       keeps. Release 1.4 does the same.
+     - minor
+     - None in this change (it is not caused by it). The interface document states that the sequence is
+       a joint reset.
+     - interface document, Joint reset
+   * - X5
+     - At 900 MHz the plan said that no cell of release 1.2 changes, while the repair moves two existing
+       loads of ``accepting`` behind its new buffer.
+     - minor
+     - The specification says so. Places and masters of every cell of release 1.2 are unchanged.
+     - sign-off ``frozen`` and goals of ``rce_top_eco3``

@@ -6,16 +6,22 @@ Hubnerite-RCE integration notes
 edge, its result ports on the east edge, and clock, resets, AXI4-Lite and scan on the south edge.
 The port behaviour is specified in the interface document. These notes collect what the chip around
 it and the software that drives it must do. Release 1.3 is the same block at 1.0 GHz, with the same
-outline, pins and pin order, and the notes give its figures where they differ.
+outline, pins and pin order, and the notes give its figures where they differ. Releases 1.2.1 and 1.4.1
+are releases 1.2 and 1.4 with the reset behaviour that the interface document gives, on the same
+outline, pins and pin order, and the notes hold for them as for the releases they repair.
 
 Clocks
 ======
 
-The block takes ``clk`` (1.111 ns, or 1.000 ns in release 1.3) at the centre of the south edge and divides it by two inside for
-the AXI domain. The divided clock leaves on ``axi_clk``, and the AXI master must be clocked from that
-pin. The AXI input and output budgets (1.2 ns) count from ``axi_clk``, so the master and its wires
-must be timed against it rather than against a clock divided elsewhere. ``axi_clk`` has no edges
-while both resets are asserted, so the master must not need its clock during a joint reset.
+The block takes ``clk`` (1.111 ns, or 1.000 ns in release 1.3) at the centre of the south edge and
+passes every second pulse of it to the AXI domain through a clock gate. That clock leaves on
+``axi_clk``, and the AXI master must be clocked from that pin. ``axi_clk`` rises at every second
+rising edge of ``clk`` and is high for half a ``clk`` period (a 25% duty cycle). The AXI input and
+output budgets (1.2 ns) count from ``axi_clk``, so the master and its wires must be timed against it
+on that waveform, not on a 50% clock or a clock divided elsewhere.
+
+``axi_clk`` runs in every reset, a joint reset included, and never faster than every second ``clk``
+edge. Once, at the end of a joint reset, one of its periods can last three ``clk`` cycles.
 
 ``clk`` must run while either reset is held, because every flop resets synchronously. ``scan_en``
 must be held low in functional use. In shift it opens every clock gate, so ``axi_clk`` then follows
@@ -108,7 +114,8 @@ Software rules
   previous one can match the new one's headers.
 * Keep at most ``MATCH_DEPTH`` + 2 = 38 posts outstanding in each slice, counted over every context
   mapped to it. Posts beyond that are dropped and counted in POSTS_DROPPED, and the command stream
-  never stalls. A post is outstanding until a header matches it or a FLUSH removes it.
+  never stalls. A post is outstanding until the result of the header that matches it, or until 13
+  cycles after the FLUSH that removes it is accepted.
 * Returns are never held up by posts, so handles can always be given back. A return to a full list
   (256 handles) is dropped and counted.
 * After an AXI reset, enable the contexts again and post the receives again. The connections and
@@ -117,8 +124,8 @@ Software rules
   and write CONTROL CLEAR to clear them.
 * Peer accesses and counter reads get SLVERR while ``hdr_online`` is low. Writes must be privileged,
   peer accesses secure, and peer writes must set all four byte strobes. From release 1.2 on, peer
-  reads must be privileged too (ARPROT[0] = 1). Drivers can tell the releases apart by ID, 0x52434501
-  in release 1.1 and 0x52434502 in release 1.2.
+  reads must be privileged too (ARPROT[0] = 1). ID reads 0x52434501 in release 1.1, 0x52434502 in
+  releases 1.2, 1.2.1 and 1.3 and 0x52434503 in releases 1.4 and 1.4.1.
 
 Pins
 ====
@@ -212,7 +219,10 @@ with the spare list of each level (``rce_slice_spares.tsv``, ``rce_top_spares.ts
 files have the same names, and its constraints are those below read with ``CLOCK_PERIOD=1000`` and
 ``CLOCK_TRANSITION=70`` in the environment. For release 1.2, ``make eco-handoff`` lists the same set with the
 ECO'd top from ``build/rce_top_eco1/`` in ``build/rce_top_eco1/handoff/manifest.tsv``. Its slice
-files are those of release 1.1, and the top's files have the same names and ports. The slice is built first, so that the top reads the routed slice's
+files are those of release 1.1, and the top's files have the same names and ports. For releases 1.2.1 and 1.4.1, ``make eco3-handoff`` and ``make
+eco3g-handoff`` list the sets with the ECO'd tops from ``build/rce_top_eco3/`` and
+``build/rce_top_1ghz_eco3/`` in their ``checks/handoff/manifest.tsv``, the second with the spare lists,
+in which the spares that releases 1.4 and 1.4.1 use are marked with their function. The slice is built first, so that the top reads the routed slice's
 views rather than the stand-ins its stages use while those are missing. The files stay where the flow
 writes them, in ``build/rce_slice/`` and ``build/rce_top/``, and the constraints are read from
 ``constraints/``.

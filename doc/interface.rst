@@ -10,7 +10,8 @@ internal design is described in the specification.
 Conventions. A header is *sampled at edge e* when ``hdr_valid`` is high before rising ``clk`` edge
 *e*. A command is *accepted at edge e* when ``cmd_valid`` and ``cmd_ready`` are both high before edge
 *e*. An output is *high after edge e* when it is driven from a register loaded at edge *e* and holds
-during the following cycle. Edges of ``axi_clk`` are a subset of the ``clk`` edges, every second one.
+during the following cycle. Every rising edge of ``axi_clk`` is a rising edge of ``clk``, and
+``axi_clk`` rises at every second one, except once at the end of a joint reset (see Joint reset).
 
 Ports
 =====
@@ -88,7 +89,9 @@ Ports
      - out
      - 1
      -
-     - AXI clock (``clk_axi``, 2.222 ns; release 1.3: 2.000 ns), which must clock the AXI master
+     - AXI clock (``clk_axi``, 2.222 ns; release 1.3: 2.000 ns), which must clock the AXI master. It
+       rises at every second rising edge of ``clk`` and is high for half a ``clk`` period (a 25% duty
+       cycle).
    * - ``axi_awvalid``, ``axi_awready``
      - in, out
      - 1, 1
@@ -314,7 +317,8 @@ When ``hdr_online`` rises, ``hdr_credit`` is high in eight consecutive cycles, s
 first cycle in which ``hdr_online`` is high. Each pulse is one credit. After that the engine returns
 one credit for each header taken. With no credit owed and no configuration op waiting, the credit for
 a header sampled at edge *e* is high after edge *e* + 1. Credits that cannot be given at once (while
-the first eight are given, or while an op waits) are owed and given one per cycle as soon as possible.
+the first eight are given, or after edges *A* + 3 to *S* + 1 of a peer op with handshake edge *A* and
+slot *S*) are owed and given one per cycle as soon as possible.
 The first eight are given even while an op waits. The link must never have more than eight headers
 sent and not yet answered by a credit. A header sent without a credit is still taken, but
 configuration ops can then wait without bound.
@@ -370,10 +374,10 @@ to their worst-case response time below (two write accesses of 17 edges each, fr
 that grants one to the idle sample after its response). In releases 1.1 to 1.3 writes presented back
 to back hold a waiting read off for as long as they continue.
 
-The owed grant is one register in the AXI domain. An AXI reset clears it, a joint reset clears it at
-the ``axi_clk`` edges that follow, and a core reset alone leaves it as it is. An access in the first
-cycle after an AXI or a joint reset therefore finds nothing owed and is granted by the release 1.3
-rule. After a core reset alone a read that was owed the grant still gets it before the next write.
+The owed grant is one register in the AXI domain. An AXI reset or a joint reset clears it, and a core
+reset alone leaves it as it is. An access in the first cycle after an AXI or a joint reset therefore
+finds nothing owed and is granted by the release 1.3 rule. After a core reset alone a read that was
+owed the grant still gets it before the next write.
 An idle sample with ARVALID low leaves the owed grant as it is, which a master that holds ARVALID
 until its handshake never meets.
 
@@ -396,12 +400,14 @@ Address bit 16 selects the registers (0) or the peer window (1).
    * - 0x00000
      - ID
      - RO
-     - 0x52434503 in release 1.4, 0x52434502 in releases 1.2 and 1.3, 0x52434501 in release 1.1
+     - 0x52434503 in releases 1.4 and 1.4.1, 0x52434502 in releases 1.2, 1.2.1 and 1.3, 0x52434501 in
+       release 1.1
    * - 0x00004
      - CONTROL
      - RW
-     - bit 0 CLEAR: writing 1 clears every counter, reads 0. Bit 1 HOLD: while 1 no counter changes.
-       Bits 31:2 read 0 and are ignored when written. Reset to 0 by an AXI reset.
+     - bit 0 CLEAR: writing 1 clears every counter, reads 0. Bit 1 HOLD: while 1 no counter counts.
+       CLEAR acts while HOLD is 1. Bits 31:2 read 0 and are ignored when written. Reset to 0 by an
+       AXI reset.
    * - 0x00008
      - STATUS
      - RO
@@ -479,7 +485,9 @@ below apply. SLVERR is given for:
 * a peer window access with AxPROT[1] = 1 (non-secure). Registers accept non-secure accesses.
 * an unmapped address, or a write to ID, STATUS, a counter or a peer high word,
 * a peer write with ``axi_wstrb`` other than 4'b1111,
-* a peer window or counter access (0x00020 to 0x0004C) while ``hdr_online`` is low,
+* a peer window or counter access (0x00020 to 0x0004C) whose handshake edge follows a cycle in which
+  ``hdr_online`` is low. If ``hdr_online`` falls between the handshake and the response, either
+  response may be given.
 * a peer op cut off by a core reset.
 
 Release 1.2 differs from release 1.1 in two points only. ID reads 0x52434502 instead of 0x52434501,
@@ -495,6 +503,12 @@ Release 1.3 is release 1.2 at 1.0 GHz. Its ports, registers, responses and cycle
 
 Release 1.4 is release 1.3 with the owed read grant described under Handshakes, and ID reads
 0x52434503. Its ports, responses, register map and timing are release 1.3's.
+
+Releases 1.2.1 and 1.4.1 are releases 1.2 and 1.4 with the reset behaviour described under Resets,
+and each keeps the ports, responses, register map, ID and timing of the release it repairs. In
+releases 1.1 to 1.4 ``axi_clk`` has no edges while both resets are low, so the AXI outputs keep their
+values through a joint reset, and a POST accepted at the last two edges before ``cmd_ready`` falls in
+an AXI reset can escape its flush.
 
 Worst-case response time of a peer op
 -------------------------------------
@@ -552,7 +566,7 @@ Both reset ports are asynchronous and active low and are synchronized inside the
      - four ``axi_clk`` cycles
    * - both together
      - 8 ``clk`` cycles of overlap
-     - ``axi_clk`` stops during the overlap
+     - four ``axi_clk`` cycles
 
 A shorter pulse may or may not reset its domain and must not be applied.
 
@@ -574,25 +588,39 @@ AXI reset alone
 
 Within four ``clk`` cycles after ``axi_rst_n`` falls ``cmd_ready`` is low, and within five ``clk``
 cycles ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low
-(the AXI registers change only at ``axi_clk`` edges). An access in progress gets no response.
+(the AXI registers change only at ``axi_clk`` edges). An access in progress gets no response. A write
+whose handshake has passed may or may not act, and what the reset clears stays cleared.
+
 Every context is disabled, keeping its slice field, so headers get NO_CONTEXT and posts are dropped
 until software enables the context again, while returns are still routed by the kept slice field.
 Every posted receive in every slice is flushed, including posts accepted before ``cmd_ready`` fell.
-CONTROL and the SLVERR counter are cleared. ``hdr_online``, the credits, the peer table, the free
-lists and the other counters are unaffected, and ``axi_clk`` keeps running. ``cmd_ready`` rises
-within four cycles after ``axi_rst_n`` rises. The slave takes requests again within six
-``axi_clk`` cycles after ``axi_rst_n`` rises or, if a peer op was outstanding at the reset, once its
-result has returned and been discarded, which is at most 14 ``axi_clk`` cycles after its handshake,
-whichever is later.
+Headers sampled up to edge *E* + 1, where *E* is the first ``clk`` edge after ``axi_rst_n`` falls,
+see the contexts and the posted receives as before the reset, and headers sampled from *E* + 6 on get
+NO_CONTEXT. Between these the order is free. The credits of the flushed receives count for every POST
+accepted after the reset. CONTROL and the SLVERR counter are cleared. HOLD acts on events up to edge
+*E* + 4 and on none from *E* + 6 on. ``hdr_online``, the credits, the peer table, the free lists and
+the other counters are unaffected, and ``axi_clk`` keeps running.
+
+``cmd_ready`` rises within four cycles after ``axi_rst_n`` rises. The slave takes requests again
+within six ``axi_clk`` cycles after ``axi_rst_n`` rises or, if a peer op was outstanding at the
+reset, once its result has returned and been discarded, which is at most 14 ``axi_clk`` cycles after
+its handshake, whichever is later.
 
 Joint reset
 -----------
 
 With both resets low the engine does both of the above and also clears the slice field of every
-context. ``axi_clk`` has no edges while both are low, so that it never runs faster than two ``clk``
-periods (2.222 ns, or 2.000 ns in release 1.3).
-After either reset rises, ``axi_clk`` starts again, and the AXI domain stays in reset for four more
-``axi_clk`` edges and for as long as ``axi_rst_n`` is low.
+context. ``axi_clk`` keeps rising at every second rising edge of ``clk``, so the AXI ready and valid
+outputs fall within five ``clk`` cycles after ``axi_rst_n`` falls, as in an AXI reset alone, and stay
+low until the AXI domain has left reset. Once, at the end of a joint reset, one ``axi_clk`` period can
+last three ``clk`` cycles. ``axi_clk`` never runs faster than every second ``clk`` edge (2.222 ns, or
+2.000 ns in release 1.3). After either reset rises, the AXI domain stays in reset for eight more
+``clk`` cycles and for as long as ``axi_rst_n`` is low. The slave takes requests again within nine
+``axi_clk`` cycles after ``axi_rst_n`` rises.
+
+The engine also does a joint reset when ``axi_rst_n`` falls in the ``clk`` cycle in which ``rst_n``
+rises, because the core reset leaves its synchronizer one stage after the AXI reset enters its own. The
+AXI outputs then fall as in an AXI reset alone, and the slice fields are cleared.
 
 Where requests meet
 ===================
@@ -621,7 +649,7 @@ Where requests meet
        free for a POST accepted at edge *F* + 6 or later.
    * - a POST and the credit of a receive just consumed
      - a credit freed by a header sampled at edge *e* (or by a FLUSH accepted at edge *e*) counts for a
-       POST accepted at edge *e* + 20 or later. A POST accepted earlier to a slice with 38 posts
+       POST accepted at edge *e* + 13 or later. A POST accepted earlier to a slice with 38 posts
        outstanding may or may not be dropped.
    * - a RETURN and a pop on one free list
      - a RETURN accepted at edge *e* is popped first by a header sampled at edge *e* + 1 or later.
@@ -645,9 +673,12 @@ Where requests meet
        the new entry, and those before the write handshake see the old one. Between these the order
        is free.
    * - CONTROL CLEAR or HOLD beside counted events
-     - events from the edge at which ``axi_bvalid`` rises on are counted after the clear, events
-       before the write handshake are cleared. Between these the order is free. A counter read
-       includes every event four ``clk`` cycles or more before its handshake.
+     - a header sampled at edge *e* is an event at its result edge *e* + 13, or at *e* + 1 if it is
+       dropped while ``hdr_online`` is low. A dropped POST accepted at edge *e* is an event at edge
+       *e* + 3, and a dropped RETURN to slice *s* at edge *e* + 8 + (*s* mod 4). Events from the edge
+       at which ``axi_bvalid`` rises on are counted after the clear, events before the write
+       handshake are cleared. Between these the order is free. A counter read includes every event
+       four ``clk`` cycles or more before its handshake.
    * - credits and ``hdr_online`` around a core reset
      - the link drops every credit when ``hdr_online`` falls. Headers sampled while it is low give no
        result. After it rises the engine gives exactly eight credits before returning any for new

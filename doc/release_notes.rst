@@ -1,15 +1,51 @@
-==========================
-Hubnerite-RCE release 1.4
-==========================
+=========================================
+Hubnerite-RCE releases 1.4.1 and 1.2.1
+=========================================
 
 Hubnerite-RCE is the receive context engine of one 400G NIC port. It checks each packet header
 against its connection's receive window and matches accepted headers against posted receives, at
 one header per cycle and a fixed latency of 13 cycles. It is built in ASAP7 as the hard block
 ``rce_top``, 498.96 x 230.31 um, with eight hardened slices (``rce_slice``) on a spine. Release 1.3 is
 the 1 GHz speed grade of release 1.2, the levels ``rce_slice_1ghz`` and ``rce_top_1ghz``, and release
-1.4 is release 1.3 with ECO 2, a metal-only change of its top (``rce_top_1ghz_eco2``). Release 1.2
+1.4 is release 1.3 with ECO 2, a metal-only change of its top (``rce_top_1ghz_eco2``). Releases 1.4.1
+and 1.2.1 are releases 1.4 and 1.2 with ECO 3, a repair of two faults of the spine at both speed grades
+(``rce_top_1ghz_eco3`` and ``rce_top_eco3``). Release 1.2
 is release 1.1 with one functional change, ECO 1, made on the routed and signed-off top, and release
 1.1 is release 1.0 with the power of its clock networks recovered.
+
+What changed in 1.4.1 and 1.2.1
+===============================
+
+Two faults of the spine were present in every release from 1.1 to 1.4. The divider held its toggle in
+a joint reset, so ``axi_clk`` had no edges while both resets were low, and the AXI ready and response
+registers, which reset at ``axi_clk`` edges, kept their values. A response that the master held with
+BREADY or RREADY low stayed valid through the reset and was taken at the first ``axi_clk`` edge after
+it, for a transfer that the reset had discarded. The flush of an AXI reset was injected as soon as the
+lookup register was empty, ahead of commands still accepted up to the fourth edge after ``axi_rst_n``
+fell, so a POST accepted at the third or fourth edge survived the reset and could match a header after
+it.
+
+* ``axi_clk`` now runs in every reset, at every second ``clk`` edge, and the AXI ready and valid outputs
+  are low within five cycles after ``axi_rst_n`` falls in a joint reset too. The divider is cleared a
+  cycle after a joint reset ends, which can stretch one ``axi_clk`` period to three ``clk`` cycles and
+  restarts it in the phase of earlier releases, so requests are taken again at the same edge as before.
+  Masters must allow ``axi_clk`` to run while ``axi_rst_n`` is low, as AXI does.
+* The flush now waits until the command port's accept flag and input register are clear, so every
+  command accepted before ``cmd_ready`` fell reaches the slices ahead of it and every post among them
+  is flushed.
+* The change is a third patch set in ``eco3/`` (RTL and testbench; the reference model is unchanged),
+  applied after ECO 1's patches at 900 MHz and after ECO 1's and ECO 2's at 1 GHz. ID reads as in the
+  release that each repairs. The patched testbench judges ``axi_clk`` and the AXI outputs in every
+  reset and adds two directed cases, which fail on the RTL of releases 1.2 and 1.4.
+* At 1 GHz the ECO is metal-only on release 1.4's routed top: the divider's gate takes a new input,
+  four spare cells are rewired, one of them a buffer that keeps release 1.4's hold slack on a scan hop,
+  and only the 16 nets that gain or lose a pin are routed. Only M2 to M7 and V1 to V6 differ from
+  release 1.4's GDS.
+* At 900 MHz release 1.2's top has no spares, so the divider's gate takes a new input, one cell is
+  added in a free site, and the repair adds four buffers on the long flush nets; 11 nets are routed.
+  No cell of release 1.2 moves or goes.
+* ``rce_top_eco3`` and ``rce_top_1ghz_eco3`` have their own sign-off configurations on their locked
+  limits, with ``[frozen]`` tables on releases 1.2 and 1.4 and goals for the cells and nets that change.
 
 What changed in 1.4
 ===================
@@ -242,6 +278,14 @@ Contents
      - ``eco/``, ``flow/rce_top_eco1/``
      - patches of the RTL, testbench and reference model for release 1.2, and the ECO stage on the
        routed top (``make eco-gds eco-views``); the patched copy is also the source of release 1.3
+   * - ECO 2
+     - ``eco2/``, ``flow/rce_top_1ghz_eco2/``
+     - patches of the RTL, testbench and reference model for release 1.4, and the metal-only stages on
+       release 1.3's routed top (``make eco2-layout``)
+   * - ECO 3
+     - ``eco3/``, ``flow/rce_top_eco3/``, ``flow/rce_top_1ghz_eco3/``
+     - patches of the RTL and testbench for releases 1.2.1 and 1.4.1, the cell edit on release 1.2's
+       routed top and the metal-only stages on release 1.4's (``make eco3-layout eco3g-layout``)
    * - speed grade 1 GHz
      - ``mk/grade.mk``, ``signoff/*_1ghz.toml``, ``designs/*_1ghz.json``
      - release 1.3: the flow and constraints of release 1.2 run with the grade's settings into
@@ -285,6 +329,14 @@ Contents
 
 Main figures
 ============
+
+Releases 1.2.1's and 1.4.1's figures come from sign-off runs of each level under the release bars on
+the working build of commit 0b033c8 (run record "Tops: ECO 3"): SIGNOFF PASS at ``rce_slice`` and
+``rce_slice_1ghz`` (29 checks passed each), ``rce_top_eco3`` (31 passed, goals and record included) and ``rce_top_1ghz_eco3`` (31 passed), with every own check on both ECO'd tops passed.
+The 1 GHz top holds +13.53 ps alone at FF (1.4: +13.43 ps) and +69.19 ps setup alone at SS (1.4: +69.20 ps),
+and its flat timing is release 1.4's (+57.3 ps setup at SS, +13.5 ps hold at FF). The 900 MHz top holds
++11.15 ps alone (1.2: +11.15 ps) and +116.64 ps setup (1.2: +117.15 ps), and +118.3 ps and +11.9 ps flat. The
+README gives the ECO's figures beside those of releases 1.2 and 1.4.
 
 Release 1.4's figures come from ``make release`` on a clean clone of commit 58a7b95 (run record
 "Release 1.4"), which rebuilt release 1.3's layouts against their checksums, built the ECO'd top on
@@ -398,7 +450,10 @@ Known limitations
 Open items
 ==========
 
-``signoff/pending`` is empty. The README lists what release 1.3 leaves open: the slice's minimum
+``signoff/pending`` is empty. The README lists what releases 1.2.1 and 1.4.1 leave open: ID, which
+does not tell them from releases 1.2 and 1.4, the one-cycle joint reset that a core reset ending as an
+AXI reset begins gives in every release, the post case's narrow cover and the net that the router moved
+at 900 MHz. It also lists what release 1.3 leaves open: the slice's minimum
 output delay set under the budget rule's figure for utilization, the hold repair's view of
 ``clk_axi``-to-``clk`` paths and the slice's repairs that pad ends meeting their margin.
 

@@ -454,16 +454,19 @@ Clocking
      - 2.222 ns
      -
 
-``clk_axi`` is declared as a generated clock, divided by two, on the gate output. It is forwarded on
-``axi_clk``, which clocks the AXI master, so the AXI budgets (1.2 ns in and out) count from that pin
-and the divider's phase needs no agreement with the outside. Paths between ``clk`` and ``clk_axi``
-are ordinary synchronous paths of one ``clk`` period. A signal from ``clk`` to ``clk_axi`` is held
-until the AXI side has taken it, because a one-cycle pulse can fall between two ``clk_axi`` edges.
+``clk_axi`` is declared on the gate output as a clock generated from ``clk`` with its edges 1, 2 and
+5 (``-edges {1 2 5}``), so it rises at every second rising edge of ``clk`` and is high for half a
+``clk`` period (a 25% duty cycle). It is forwarded on ``axi_clk``, which clocks the AXI master, so the
+AXI budgets (1.2 ns in and out) count from that pin and the divider's phase needs no agreement with
+the outside. Paths between ``clk`` and ``clk_axi`` are ordinary synchronous paths of one ``clk``
+period. A signal from ``clk`` to ``clk_axi`` is held until the AXI side has taken it, because a
+one-cycle pulse can fall between two ``clk_axi`` edges.
 
-In the functional mode ``clk_axi`` never runs faster than 450 MHz. During a joint reset the toggle
-is held in reset and the gate stays closed, so no ``clk_axi`` edge occurs. After the toggle is
-released the AXI-domain reset is held for four more ``clk_axi`` edges (eight ``clk`` cycles), so the
-AXI registers are reset by a running clock at its timed rate.
+In the functional mode ``clk_axi`` never runs faster than every second ``clk`` edge. The toggle runs
+through every reset, so the AXI registers are reset at ``clk_axi`` edges in a joint reset as in an AXI
+reset alone. One cycle after a joint reset ends, the toggle is cleared, which gives it a known phase and
+can stretch one ``clk_axi`` period to three ``clk`` cycles but never shortens one (ECO 3). The AXI-domain
+reset is then held for eight more ``clk`` cycles, which hold three or four ``clk_axi`` edges.
 
 Resets
 ======
@@ -487,8 +490,8 @@ signals and ``cmd_ready`` low. After it ends, the AXI ready signals stay low unt
 outstanding at the reset has returned and been discarded, or a core reset has cleared it. The core
 pipeline keeps running and headers get NO_CONTEXT until software enables their context again.
 
-A joint reset does both, also clears the context slice fields and resets the divider toggle, and
-ends with the AXI-domain reset stretched as described under clocking.
+A joint reset does both and also clears the context slice fields. It ends with the divider toggle
+cleared once and the AXI-domain reset stretched, as described under Clocking.
 
 The reset latencies of the interface document follow from these stages. A core reset reaches the
 spine units' copies at the third ``clk`` edge after ``rst_n`` falls, so ``hdr_online``, ``hdr_credit``
@@ -1747,9 +1750,10 @@ AWVALID and WVALID without (``read_owed`` and ARVALID), and ``grant_read`` is en
 without ``grant_write``. Both feed the state register's idle branch and the three ready registers, so
 the four registers that hold the grant always agree. ``read_owed`` is set when a write is granted with
 ARVALID high and cleared when a read is granted. It is reset with the ready registers, by the AXI
-domain's own reset (``domain_rst_n`` or its local copy), which is synchronous to ``clk_axi``. In a joint
-reset ``axi_clk`` stops, and the register is cleared at the four ``axi_clk`` edges that follow, while
-the domain is still held in reset. A core reset alone leaves it as it is. ID is 0x52434503.
+domain's own reset (``domain_rst_n`` or its local copy), which is synchronous to ``clk_axi``, so a
+joint reset clears it at the ``clk_axi`` edges while the domain is held in reset. In release 1.4
+``axi_clk`` stops in a joint reset, and the register is cleared at the four edges that follow. A core
+reset alone leaves it as it is. ID is 0x52434503.
 
 Mapping
 -------
@@ -1910,6 +1914,160 @@ On the release 1.3 RTL the back-to-back case fails (five write handshakes while 
 reset. The other six pass there by design and guard the 1.4 logic: an RTL copy whose resets never
 clear the owed grant failed the four AXI and joint reset cases. The longest wait seen is 28 cycles,
 since no peer op reached its worst-case response time, so the 34-cycle bound is not tested at its edge.
+
+ECO 3 (releases 1.2.1 and 1.4.1)
+================================
+
+Releases 1.2.1 and 1.4.1 are releases 1.2 and 1.4 with two changes in the spine, made as ECOs on both
+routed tops. The slices, the ports, the pins, the outline and every cell of the start stay as they are.
+The change is a third patch set in ``eco3/``, which ``make eco3-source`` applies to two copies: after
+ECO 1's patches for 900 MHz, and after ECO 1's and ECO 2's for 1 GHz. ID is unchanged in each grade. The
+levels are ``rce_top_eco3``, built in ``build/rce_top_eco3`` from the routed top of release 1.2, and
+``rce_top_1ghz_eco3``, built in ``build/rce_top_1ghz_eco3`` from the routed top of release 1.4. Both
+starts are rebuilt first and held to their recorded checksums (``make release-1.2-layouts`` and ``make
+eco3g-base``).
+
+RTL change
+----------
+
+Divider. The toggle now runs through every reset: its next state is NOT ``toggle`` unless ``hold[0]`` is
+set, when it is cleared. ``hold`` is 8 throughout a joint reset and counts down to 0 after it, so the
+toggle is cleared at the second, fourth, sixth and eighth cycles after a joint reset ends. ``clk_axi``
+therefore keeps its edges in a joint reset, and the ready and response registers of ``rce_axi_regs``,
+which reset synchronously on ``clk_axi``, are low within five ``clk`` cycles after ``axi_rst_n`` falls,
+as in an AXI reset alone. The clear gives the toggle a known phase after power-up, where both resets
+are low from the start and a free-running toggle would stay unknown in a four-state simulation. Only
+the first clear can change the toggle, since after it the toggle is low at each later clear anyway. It
+lengthens one ``clk_axi`` period to three ``clk`` cycles when the toggle would have risen, never
+shortens one, and leaves ``clk_axi`` in the phase that release 1.2 and 1.4 restart it in, so the AXI
+domain leaves reset at the same edge as before. The clear comes a cycle after the joint reset ends, so
+that it cannot delay the first ``clk_axi`` edge of an AXI reset that begins there: the core reset leaves
+its synchronizer one stage later than the AXI reset enters its own, so when ``axi_rst_n`` falls in the
+cycle in which ``rst_n`` rises the engine sees a joint reset of one cycle, which in every release also
+clears the context slice fields.
+
+Flush of an AXI reset. ``rce_cmd_ingress`` injects FLUSH_ALL once in an AXI reset of an online core.
+The request (online, AXI domain in reset, not yet flushed) now also waits for ``accepting`` and the
+input register to be clear as well as the lookup register. ``accepting`` falls at the fourth edge
+after ``axi_rst_n`` falls (*E* + 3), so every command accepted up to then reaches the route register
+ahead of the flush and is flushed with the slice's other receives, where release 1.2 and 1.4 let a
+POST accepted at *E* + 2 or *E* + 3 follow it. The flush is routed at *E* + 4 at the earliest, and at
+*E* + 6 after a command accepted at *E* + 3.
+
+Mapping at 1 GHz
+----------------
+
+``flow/rce_top_1ghz_eco3/eco.tcl`` finds the logic by query on the routed database of release 1.4
+(``flow/common/netlist_queries.tcl``). The toggle's next-state gate is an AND2 of its inverted output
+and the inverted joint reset, whose input is the cube of both synchronized resets low. The AND2 keeps its
+place and takes the inverted output of ``hold[0]`` at its second pin, so the divider needs no spare.
+The flush request appears inverted as one clause of four registers (AXI domain reset, lookup valid,
+flush flag and online), which loads the route valid register's gate, the broadcast register's AO331 gate
+and the enable of the route data registers, and the flush flag's next state takes the request again at
+an AO21 gate from the lookup and online registers. The script stops if any of these is shaped otherwise.
+
+.. list-table:: Spares used by ECO 3 at 1 GHz
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - spare
+     - cell
+     - function
+   * - ``spare_c00_nand2_0``
+     - NAND2x1
+     - ``accepting`` or ``in_valid``, from both registers' inverted outputs
+   * - ``spare_c01_ao21_0``
+     - AO21x1
+     - the inverted flush request, or a command pending (A1 and A2 both take the NAND2's output).
+       Replaces the clause at its three loads.
+   * - ``spare_c02_nand2_2``
+     - NAND2x1
+     - flush flag kept or set: the flag, or the held request. Replaces the AO21 at the flag's AND3
+       gate, which stays in place with no load.
+   * - ``spare_c01_buf_1``
+     - BUFx2
+     - scan input of ``u_core_reset_sync.rst_n[3]`` (hold repair, see below)
+
+The NAND2 stands in cluster c00 beside the two registers at the command port, since their outputs are
+weak and already loaded. In a trial with the NAND2 in c02, 85 um east, both read 349 ps of slew at SS
+against the limit of 320 ps. The AO21 stands in c01, the nearest cluster to the route registers with an
+AO21 left, and the flag's NAND2 in c02 beside the flag. ``spare_c02_nand2_0`` is passed over: in two
+trials the router left a short on M3 between its output and whichever input took pin B. Spares whose
+output drives any pin, a scan input included, count as used by release 1.4.
+
+The new wires couple to their neighbours in extraction. On the top's worst hold path of release 1.4,
+the scan hop from ``u_core_reset_sync.rst_n[4]`` to ``u_core_reset_sync.rst_n[3]`` (+13.43 ps at FF),
+sign-off read 0.06 ps less, since the capture clock's leaf net carried 1.3 aF more. No release may lower
+the top's hold slack (review row Q8), so that scan input takes a spare BUFx2 from c01, the nearest
+cluster with a buffer left.
+
+Mapping at 900 MHz
+------------------
+
+Release 1.2's top has no spares. ``flow/rce_top_eco3/eco.tcl`` moves the second input of the toggle's
+AND2 to the inverted output of ``hold[0]``, as at 1 GHz, and adds one AND3x1 of the flush request (there
+a cube of the same four registers at one AND4 gate, which loads the flag's OA211 gate and the route
+registers) with the inverted ``accepting`` and ``in_valid``, which takes every load of the request. The
+new cell stands at the middle of the cells that it joins and is legalized with every other cell locked.
+The touched nets are routed again by incremental global and detailed routing. The repair of the base
+flow then adds four buffers on the long flush nets (``accepting`` at x = 21 um and ``in_valid`` at
+x = 48 um against the flush logic at x = 118 um) for their slew, and no hold buffer. No cell of release
+1.2 changes its place or master, and the fill is placed again by the base flow's final stage. The
+repair moves two existing loads of ``accepting`` (an inverter and a hold buffer) behind its new buffer.
+
+Routing and masks
+-----------------
+
+At 1 GHz only the 16 nets that gain or lose a pin are routed: the spares' inputs taken off their ties,
+their outputs, the nets that they join or leave, and the two inputs of the toggle's AND2. ``flow/rce_top_1ghz_eco3/route.tcl`` routes them
+alone in a scratch session with every other net held as special wiring, as ECO 2 did, and
+``scripts/def_splice.py`` takes their wiring into the edited DEF. ``make eco3g-gds-diff`` compares the
+GDS with release 1.4's layer by layer: only M2 to M7 and V1 to V6 may differ. At 900 MHz 10 nets are
+routed: the six that the edits touch and the four that the buffers add.
+
+Directed cases of releases 1.2.1 and 1.4.1
+------------------------------------------
+
+The testbench's patch in ``eco3/`` changes three checks of every run and adds three directed cases, each
+printed as ``reset case NAME: pass`` or ``fail``. ``axi_clk`` must rise at every second ``clk`` edge in
+every reset, power-up included, and may have one period of three cycles, ending two to six edges after
+a joint reset ends. The five AXI ready and valid outputs are judged from five cycles after
+``axi_rst_n`` falls until the AXI domain has left reset, in a joint reset too, and a B or R handshake
+with no transfer outstanding fails. The reference model is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - case
+     - run
+     - checks
+   * - ``posts_at_axi_reset``
+     - axi_reset
+     - in each slice, one POST accepted at edge *E*, *E* + 1, *E* + 2 or *E* + 3 of an AXI reset of eight
+       cycles, then the context enabled again and a header with the post's tag: UNEXPECTED or
+       NO_BUFFER, never MATCHED
+   * - ``responses_at_joint_reset``
+     - reset_phase
+     - a CONTROL write or an ID read answered and held by the master, then a joint reset with
+       ``axi_rst_n`` falling 0 to 6 cycles after ``rst_n``, in two phases of ``axi_clk`` (28 resets),
+       after which the master takes every response: the outputs low in the reset and no response taken
+   * - ``core_reset_into_axi_reset``
+     - reset_phase
+     - a response held by the master, then a core reset whose end is followed 0, 1 or 2 cycles later by
+       an AXI reset, in both phases of ``axi_clk`` (12 resets): the outputs low from *E* + 4, no
+       response taken, and the slice fields cleared only at offset 0, where the engine sees a joint
+       reset of one cycle
+
+On the RTL of releases 1.2 and 1.4 every run fails at power-up, where ``axi_clk`` has no edges in the
+joint reset, the post case fails in every slice at *E* + 2 and *E* + 3 (16 headers MATCHED), and the
+response case fails with responses valid in the reset and taken after it. The core reset case fails on
+a divider cleared in the first cycle after a joint reset (``axi_rvalid`` still high at *E* + 4 after an
+offset-0 start). Two throw-away RTL edits
+showed the clock checks failing in the four-state simulator: a toggle cleared after a core reset alone
+(a period of three cycles outside a joint reset) and a toggle never cleared (``axi_clk`` unknown after
+power-up). After a joint reset a waiting request is taken at the same edge as in releases 1.2 and 1.4, at most 17
+``clk`` edges after ``axi_rst_n`` is first seen high.
 
 Reference model and directed cases
 ==================================

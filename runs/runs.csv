@@ -58,3 +58,11 @@ eco2_trial_flop0,rce_top_1ghz_eco2,"final, trial: owed grant on spare_c02_flop_0
 eco2_final,rce_top_1ghz_eco2,"final + sign-off (logic, timing, layout, decks; function; record): 13 spares used, 31 nets rerouted of 31, no cell added, moved, resized or removed; only M2-M7 and V1-V6 changed",0.0692,0.0,0.0134,,0,2796.0,runs/rce_top_1ghz_eco2.rst
 release_1_4_first,rce_slice_1ghz and rce_top_1ghz_eco2,"make release on a clean clone of 03accb3 (1 h 46 min): SIGNOFF PASS at both under --release, goals met (31 nets of 31); release 1.3 and 1.2 layouts equal to their checksums; every own check passed but eco2-paths (recipe outside the grade's settings), which passed after 6cd7dcc in the same build",0.0570 slice / 0.0692 top,0.0,0.0132 slice / 0.0134 top,,0,2816.3 slice / 2796.0 top,runs/release_1_4.rst
 release_1_4,rce_slice_1ghz and rce_top_1ghz_eco2,"make release on a clean clone of 58a7b95 (1 h 48 min): SIGNOFF PASS at both under --release, goals met (31 nets of 31); every own check on the ECO'd top passed; release 1.3 and 1.2 layouts equal to their checksums",0.0570 slice / 0.0692 top,0.0,0.0132 slice / 0.0134 top,,0,2816.3 slice / 2796.0 top,runs/release_1_4.rst
+eco3g_trial_nand2_c02,rce_top_1ghz_eco3,"route, trials 1 and 2 (first divider change): NAND2 of the command port's registers on spare_c02_nand2_0; one M3 short at its pins with either input on pin B",,,,,1,,runs/rce_top_eco3.rst
+eco3g_trial_slew,rce_top_1ghz_eco3,"final + partial sign-off, trial 3: spare_c02_nand2_0 passed over; electrical failed, 349 ps slew at SS on the command port registers' nets (limit 320 ps)",0.0692,0.0,0.0134,,0,2796.0,runs/rce_top_eco3.rst
+eco3g_trial_eol,rce_top_1ghz_eco3,"route, trial 4: NAND2 by the command port, AO21 spare_c01_ao21_1; three end-of-line faults on M2 at its pins",,,,,3,,runs/rce_top_eco3.rst
+eco3g_trial_hold,rce_top_1ghz_eco3,"final + partial sign-off, trial 5: clean, 17 nets; top alone hold +13.38 ps against release 1.4's +13.43 ps (coupling on a scan hop's capture leaf), repaired with spare_c01_buf_1",0.0692,0.0,0.0134,,0,2796.0,runs/rce_top_eco3.rst
+eco3g_first_divider,rce_top_1ghz_eco3,"final + partial sign-off and record, first divider change (clear at the end of a joint reset): 5 spares, 20 nets, hold +13.54 ps; replaced after review row X1",0.0692,0.0,0.0135,,0,2796.0,runs/rce_top_eco3.rst
+eco3_first_divider,rce_top_eco3,"final + partial sign-off, first divider change: 6 cells added (OA21, AND3, four slew buffers), 13 nets",0.1166,0.0,0.0112,,0,2819.0,runs/rce_top_eco3.rst
+eco3g_final,rce_top_1ghz_eco3,"final + sign-off under the release bars (working build of 0b033c8, 64 min): SIGNOFF PASS, 31 passed; 4 spares used and one gate input moved, 16 nets rerouted of 16, no cell added, moved, resized or removed; only M2-M7 and V1-V6 changed",0.0692,0.0,0.0135,,0,2796.0,runs/rce_top_eco3.rst
+eco3_final,rce_top_eco3,"final + sign-off under the release bars (working build of 0b033c8, 60 min): SIGNOFF PASS, 31 passed; 5 cells added (AND3 and four slew buffers), one gate input moved, 11 nets rerouted of 11 (one untouched net moved by the router)",0.1166,0.0,0.0112,,0,2819.0,runs/rce_top_eco3.rst

@@ -5,24 +5,53 @@ packet header it checks the sequence number against the connection's receive win
 headers against receives posted by software, and returns one result per header at a fixed latency of
 13 cycles. It tracks 8,192 connections and takes one header per cycle. It is built in ASAP7 as eight
 hardened slices (`rce_slice`) mirrored north and south of a spine (`rce_top`), with 80 register-file
-macros, in two speed grades: 900 MHz (release 1.2) and 1.0 GHz (releases 1.3 and 1.4).
+macros, in two speed grades: 900 MHz (releases 1.2 and 1.2.1) and 1.0 GHz (releases 1.3, 1.4 and 1.4.1).
 
-![routed top of release 1.3, whose metal release 1.4 changes](doc/images/rce_top_1ghz_routed.png)
+![routed top of release 1.3, whose metal releases 1.4 and 1.4.1 change](doc/images/rce_top_1ghz_routed.png)
 
-**Status: release 1.4, signed off at both levels.**
-`make release` on a clean clone of commit 58a7b95 gave SIGNOFF PASS at `rce_slice_1ghz` (29 passed) and
-`rce_top_1ghz_eco2` (31 passed, the ECO's goals met) under the release bars, passed every own check on
-the ECO'd top, and rebuilt release 1.3's and release 1.2's layouts with their checksums, in 1 h 48 min
-(run record "Release 1.4"). Release 1.4 is release 1.3 with ECO 2: the idle AXI slave no longer lets
-writes presented back to back hold a waiting read off, since a write granted while ARVALID is high owes
-the next grant to the read, and ID reads 0x52434503 (interface document, AXI4-Lite port). The change is
-a metal-only ECO on the routed 1 GHz top: thirteen of its spare cells are rewired and 31 nets routed,
-every other net, cell, place and base layer stays as released in 1.3, and only M2 to M7 and V1 to V6
-differ in the GDS. The level is `rce_top_1ghz_eco2`, on the slices of release 1.3 (`rce_slice_1ghz`).
-The ECO is described in the specification (ECO 2) and its runs in the run record "Top: ECO 2". Release
-1.3 is commit 46594a9, built from 16e9340 (run record "Release 1.3"), and release 1.2 is commit 42f08b8;
-the same tree rebuilds both, and `make release` checks their final DEF and GDS against their recorded
-checksums. The release notes say what changed and why.
+**Status: releases 1.2.1 (900 MHz) and 1.4.1 (1 GHz), signed off at both levels.**
+Sign-off runs of each level under the release bars, on the working build of commit 0b033c8 from
+rebuilt layouts of releases 1.2, 1.3 and 1.4 that matched their checksums, gave SIGNOFF PASS at
+`rce_slice` and `rce_slice_1ghz` (29 passed each), `rce_top_eco3` and `rce_top_1ghz_eco3` (31 passed
+each, the ECO's goals and record included), and every own check on both ECO'd tops passed (run record
+"Tops: ECO 3"). A `make release` of releases 1.2.1 and 1.4.1 on a clean clone has not been run.
+
+Releases 1.2.1 and 1.4.1 are releases 1.2 and 1.4 with ECO 3, which mends two faults of the spine. In a
+joint reset `axi_clk` had no edges, so a response that the master held stayed valid through the reset
+and was taken after it. Now `axi_clk` runs in every reset, and the AXI ready and valid outputs are low
+within five cycles after `axi_rst_n` falls, as in an AXI reset alone. A POST accepted at the third or
+fourth edge after `axi_rst_n` fell escaped the reset's flush. Now the flush follows every command
+accepted before `cmd_ready` fell (interface document, Resets). ID is unchanged in each grade. At 1 GHz
+the change is metal-only on release 1.4's routed top: one gate input moves, four spare cells are
+rewired and 16 nets routed, and only M2 to M7 and V1 to V6 differ in the GDS. At 900 MHz one cell is
+added to release 1.2's routed top, with four buffers of the repair, and 11 nets are routed. The levels
+are `rce_top_eco3` and `rce_top_1ghz_eco3`, on the slices of releases 1.2 (`rce_slice`) and 1.3
+(`rce_slice_1ghz`). The ECO is described in the specification (ECO 3) and its runs in the run record
+"Tops: ECO 3".
+
+Release 1.4 is release 1.3 with ECO 2, a metal-only change that keeps a waiting read from being held
+off by writes presented back to back (run record "Top: ECO 2"), and release 1.3 is the 1 GHz grade of
+release 1.2. Release 1.4 is commit 8ad8bf3, release 1.3 commit 46594a9 (built from 16e9340) and release
+1.2 commit 42f08b8; the same tree rebuilds each of them, and `make release` checks the final DEF and
+GDS of releases 1.2, 1.3 and 1.4 against their recorded checksums before the ECO starts. The release
+notes say what changed and why.
+
+## Releases 1.2.1 and 1.4.1 against 1.2 and 1.4
+
+Sign-off figures of the ECO'd tops alone against the tops they start from, flat timing and the
+project's own checks. Releases 1.2.1's and 1.4.1's figures come from the sign-off runs of each level under the release bars on the working build of commit 0b033c8 (run record "Tops: ECO 3"),
+releases 1.2's and 1.4's from their release runs.
+
+| figure | 1.2 | 1.2.1 | 1.4 | 1.4.1 |
+|---|---|---|---|---|
+| setup slack SS: top alone, flat | +117.15 ps, +119.0 ps | +116.64 ps, +118.3 ps | +69.20 ps, +57.4 ps | +69.19 ps, +57.3 ps |
+| hold slack FF: top alone, flat | +11.15 ps, +11.9 ps | +11.15 ps, +11.9 ps | +13.43 ps, +13.5 ps | +13.53 ps, +13.5 ps |
+| worst setup, hold through an ECO 3 cell (SS, FF) | none | +317.1 ps, +16.9 ps | none | +229.9 ps, +22.2 ps |
+| cells added, removed, moved, resized | none | 5, 0, 0, 0 | none | 0, 0, 0, 0 |
+| nets rerouted (goal) | none | 11 (11) | none | 16 (16) |
+| spares used, unused by spine column | none | none | 13; 54, 65, 66, 66 | 17; 50, 65, 66, 66 |
+| GDS layers changed | none | not compared (cells added) | none | M2 to M7, V1 to V6 (M1 same mask) |
+| power, block (workload at TT) | 112.07 mW | 112.07 mW | 124.61 mW | 124.61 mW |
 
 ## Release 1.4 against 1.3
 
@@ -136,6 +165,7 @@ spare cells stand over each slice's logic and along the spine band.
 | `model/` | Python reference model, directed-case generator, Murphi models |
 | `eco/` | the patches of ECO 1 (release 1.2, and the source of release 1.3) to the RTL, the testbench and the reference model, applied by `make eco-source` to a copy |
 | `eco2/` | the patches of ECO 2 (release 1.4), applied after ECO 1's by `make eco2-source` |
+| `eco3/` | the patches of ECO 3 (releases 1.2.1 and 1.4.1), applied by `make eco3-source` after ECO 1's for 900 MHz and after ECO 1's and ECO 2's for 1 GHz |
 | `formal/` | miter proofs of the surviving mutants, with the patches that make each mutant (`make mutant-proofs`) |
 | `tests/cases/` | directed cases and their expected results (generated by `model/gen_expect.py`) |
 | `constraints/` | SDC by level and mode (`func`, `shift`), with the clock period and clock transition limit as variables, and the constraints for the timing views |
@@ -155,21 +185,23 @@ It runs the sign-off command's source and bench checks on both levels, its mutan
 its coverage check on the top, the reference model's tests, the ECO's patches with the patched model's
 tests and the sign-off command's source and bench checks of `rce_top_eco1`, `rce_slice_1ghz` and
 `rce_top_1ghz`, ECO 2's patches with its patched model's tests and the source and bench checks of
-`rce_top_1ghz_eco2`, the slice through placement with its equivalence proof, the top through placement,
+`rce_top_1ghz_eco2`, ECO 3's patches and the source and bench checks of `rce_top_eco3` and
+`rce_top_1ghz_eco3`, the slice through placement with its equivalence proof, the top through placement,
 early sign-off of both levels and the floorplan check. The sign-off runs and the flow steps run side by
-side (`CI_JOBS`, 6 at a time, each sign-off run in its own folder under `build/ci/`). On a clean clone
-of commit 8ad8bf3 with an empty HOME, `.ci/run` passed in 8 min 20 s (2026-12-26), and in 9 min 45 s on
-03accb3 while a release run was using the same machine; ECO 2's source and bench checks run side by side
-with the others. The slice's sources and bench with its mutant check is the longest step, at 8 min 13 s
-in that run.
+side (`CI_JOBS`, 8 at a time, each sign-off run in its own folder under `build/ci/`). On a clean clone of commit 0b033c8 with an empty HOME,
+`.ci/run` passed in 10 min 27 s (2026-12-26) while sign-off runs of the tops were using the same
+machine. ECO 3's source and bench checks took about 3 min each, side by side with the others, and the
+slice's sources and bench with its mutant check is the longest step, at 10 min 15 s in that run.
 
 Other targets:
 
 | target | does |
 |---|---|
 | `make eco2-source`, `make eco2-layout eco2-synth` | ECO 2: the patched sources, then the ECO'd top of release 1.4 in `build/rce_top_1ghz_eco2/` from release 1.3's layouts, which are rebuilt first and checked against `runs/release_1_3_layouts.sha256`, and the patched RTL resynthesized for equivalence |
-| `make eco2-signoff` | release 1.4: the layouts, the sign-off command on `rce_slice_1ghz` and `rce_top_1ghz_eco2`, then every check of the project's own on the ECO'd top (`ECO2_OWN_CHECKS` in `mk/eco2.mk`) |
-| `make release` | release 1.4 under the sign-off command's release bars, then release 1.2's layouts rebuilt and checked against its checksums |
+| `make eco3-source`, `make eco3-synth eco3g-synth` | ECO 3: the patched sources of both grades, then the ECO'd tops of release 1.2.1 in `build/rce_top_eco3/` and release 1.4.1 in `build/rce_top_1ghz_eco3/`, from the layouts of releases 1.2 and 1.4, which are rebuilt first and checked against `runs/release_1_2_layouts.sha256` and `runs/release_1_4_layouts.sha256`, and the patched RTL resynthesized for equivalence |
+| `make eco3-signoff` | releases 1.2.1 and 1.4.1: the layouts, the sign-off command on `rce_slice`, `rce_top_eco3`, `rce_slice_1ghz` and `rce_top_1ghz_eco3`, then every check of the project's own on both ECO'd tops (`ECO3_OWN_CHECKS` and `ECO3G_OWN_CHECKS` in `mk/eco3.mk`) |
+| `make release` | releases 1.2.1 and 1.4.1 under the sign-off command's release bars |
+| `make eco2-signoff`, `make eco2-release` | release 1.4: the layouts, the sign-off command on `rce_slice_1ghz` and `rce_top_1ghz_eco2`, then every check of the project's own on the ECO'd top (`ECO2_OWN_CHECKS` in `mk/eco2.mk`); the release bars and release 1.2's checksums with the second |
 | `make grade-layout` | release 1.3: the 1 GHz slice and top to GDS and their hand-off views, in `build/rce_slice_1ghz/` and `build/rce_top_1ghz/` |
 | `make grade-signoff`, `make grade-release` | release 1.3: the layouts, the sign-off command on both levels, then every check of the project's own on them (release bars and release 1.2's checksums with the second) |
 | `make grade-handoff` | release 1.3's hand-off set with its spare lists and manifest (integration notes, Hand-off set) |
@@ -186,6 +218,7 @@ grade-release` signs it off; `make release-1.2-layouts` builds release 1.2, and 
 it off. Commit 46594a9 holds release 1.3 as it was released, 42f08b8 release 1.2 and 9c0756b release 1.1.
 
 The checks of the project's own, each with a self-test that must see it fail on a bad input, run on
+release 1.4.1 as `eco3g-` targets and on release 1.2.1 as `eco3-` targets (`make eco3-signoff`), on
 release 1.4 as `eco2-` targets (`make eco2-signoff`), on release 1.3 as `grade-` targets (`make
 grade-signoff`) and on release 1.2 under `make signoff`:
 
@@ -208,6 +241,8 @@ grade-signoff`) and on release 1.2 under `make signoff`:
 | `eco2-gds-diff` | the ECO'd GDS against release 1.3's, layer by layer: only M2 to M7 and V1 to V6 may differ |
 | `eco2-check-floorplan` | the floorplan check on the ECO'd top, with the unused spares counted by region and the used ones listed |
 | `eco2-splice-selftest` | the splice of the routed nets refuses a routed file in which another net carries wiring |
+| `eco3-paths`, `eco3g-paths` | setup and hold through every cell that ECO 3 added or used, both modes, slow and fast corners |
+| `eco3g-gds-diff` | the 1 GHz ECO'd GDS against release 1.4's, layer by layer: only M2 to M7 and V1 to V6 may differ |
 
 The machine needs the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS counts),
 OpenROAD, OpenSTA, Verilator, KLayout with its Python module, SymbiYosys with Yosys and Yices, GNU patch, and ASAP7 in the OpenROAD flow's platform
@@ -217,6 +252,17 @@ their versions are listed in `tools/README.rst`.
 ## Open items
 
 `signoff/pending` is empty. Noted, and not closed by a bar:
+
+- ID does not tell releases 1.2.1 and 1.4.1 from releases 1.2 and 1.4, since ECO 3 was to change
+  nothing else.
+- When a core reset ends in the cycle in which an AXI reset begins, the engine does a joint reset of
+  one cycle, which also clears the context slice fields (review row X4). Every release does so; the
+  interface document states it (Joint reset).
+- ECO 3's post case posts at *E* to *E* + 3 only: no RETURN, FLUSH, post to a disabled context or post
+  dropped for lack of credit at those edges (review row X3).
+- At 900 MHz the router moved the wires of one untouched net (`_05593_`) beside ECO 3's nets, with its
+  pins unchanged, and the nets goal counts it. At 1 GHz the nets goal was raised after a partial
+  sign-off run for the hold repair, and then set to the final mapping's count (run record "Tops: ECO 3").
 
 - The slice's minimum output delay at 1 GHz is −30 ps, not the −40 ps that the budget rule gives from
   the worst need seen (−25.6 ps on a layout of the top before the last), since −40 ps took the slice
