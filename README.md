@@ -9,12 +9,10 @@ macros, in two speed grades: 900 MHz (releases 1.2 and 1.2.1) and 1.0 GHz (relea
 
 ![routed top of release 1.3, whose metal releases 1.4 and 1.4.1 change](doc/images/rce_top_1ghz_routed.png)
 
-**Status: releases 1.2.1 (900 MHz) and 1.4.1 (1 GHz), signed off at both levels.**
-Sign-off runs of each level under the release bars, on the working build of commit 0b033c8 from
-rebuilt layouts of releases 1.2, 1.3 and 1.4 that matched their checksums, gave SIGNOFF PASS at
-`rce_slice` and `rce_slice_1ghz` (29 passed each), `rce_top_eco3` and `rce_top_1ghz_eco3` (31 passed
-each, the ECO's goals and record included), and every own check on both ECO'd tops passed (run record
-"Tops: ECO 3"). A `make release` of releases 1.2.1 and 1.4.1 on a clean clone has not been run.
+**Status: releases 1.2.1 (900 MHz) and 1.4.1 (1 GHz) are not signed off.** Sign-off is one `make
+release` on a clean clone that rebuilds every level to GDS, gives SIGNOFF PASS at each and passes every
+own check, and no such run of these releases has passed yet. Release 1.4 (1 GHz) and release 1.2
+(900 MHz) are signed off.
 
 Releases 1.2.1 and 1.4.1 are releases 1.2 and 1.4 with ECO 3, which mends two faults of the spine. In a
 joint reset `axi_clk` had no edges, so a response that the master held stayed valid through the reset
