@@ -36,7 +36,8 @@ it.
 * The change is a third patch set in ``eco3/`` (RTL and testbench; the reference model is unchanged),
   applied after ECO 1's patches at 900 MHz and after ECO 1's and ECO 2's at 1 GHz. ID reads as in the
   release that each repairs. The patched testbench judges ``axi_clk`` and the AXI outputs in every
-  reset and adds two directed cases, which fail on the RTL of releases 1.2 and 1.4.
+  reset and adds three directed cases. The post and response cases fail on the RTL of releases 1.2 and
+  1.4, and the third fails on a divider cleared in the first cycle after a joint reset.
 * At 1 GHz the ECO is metal-only on release 1.4's routed top: the divider's gate takes a new input,
   four spare cells are rewired, one of them a buffer that keeps release 1.4's hold slack on a scan hop,
   and only the 16 nets that gain or lose a pin are routed. Only M2 to M7 and V1 to V6 differ from

@@ -258,27 +258,24 @@ their versions are listed in `tools/README.rst`.
   interface document states it (Joint reset).
 - ECO 3's post case posts at *E* to *E* + 3 only: no RETURN, FLUSH, post to a disabled context or post
   dropped for lack of credit at those edges (review row X3).
-- At 900 MHz the router moved the wires of one untouched net (`_05593_`) beside ECO 3's nets, with its
-  pins unchanged, and the nets goal counts it. At 1 GHz the nets goal was raised after a partial
-  sign-off run for the hold repair, and then set to the final mapping's count (run record "Tops: ECO 3").
-
+- In release 1.2.1 one net that ECO 3 does not touch (`_05593_`) is routed anew beside its nets, with
+  its pins unchanged, and the nets goal counts it. ECO 3's goals at both grades were set after partial
+  sign-off runs of trial layouts, not before the first run as review row Q16 asks (run record "Tops:
+  ECO 3").
 - The slice's minimum output delay at 1 GHz is −30 ps, not the −40 ps that the budget rule gives from
   the worst need seen (−25.6 ps on a layout of the top before the last), since −40 ps took the slice
   over its 52% utilization. The final layouts need −18.2 ps (specification, Speed grade 1 GHz, Slice
   port budgets).
 - The top's hold repair holds both corners in one session, where a `clk_axi` register takes the slow
   corner's divider latency at the fast corner, so hold paths from `clk_axi` to `clk` look longer to it
-  than to sign-off (review row Q18). Release 1.3's worst hold (+11.5 ps) is such a path; one earlier
-  layout kept a scan hop at +10.6 ps, under release 1.2's +11.2 ps. A metal-only ECO cannot change the
-  repair, so the fix waits for the next base build. ECO 2 put a spare buffer on that path's scan input
-  after the new wires' coupling took it to +11.2 ps.
-- ECO 2 routed 31 nets against its goal of 31, with both repairs that the goal allows. Two trial routes
-  of earlier mappings were made before the goal was committed; the goal was set from the final
-  mapping's count and not changed (run record "Top: ECO 2").
+  than to sign-off (review row Q18). Release 1.3's worst hold (+11.5 ps) is such a path. A metal-only
+  ECO cannot change the repair, so the fix waits for the next base build.
+- ECO 2 routes 31 nets against its goal of 31, with both repairs that the goal allows. Its goal was set
+  from the final mapping's count after two trial routes of earlier mappings (run record "Top: ECO 2").
 - The read's 34-cycle bound of release 1.4 is asserted but not reached in the tests: the longest wait
   seen is 28 `axi_clk` cycles, since no peer op met its worst-case response time.
-- The owed register's clock pin was moved after a trial had read the leaf's slew (34.1 ps at SS), not
-  from a reading made before any flop was chosen; its pin reads 35.5 ps.
+- In release 1.4 the owed register's clock leaf was chosen from a trial's reading of its slew rather
+  than before any flop was chosen (review row M3); its pin reads 35.5 ps at SS.
 - The slice's routed repairs still pad ends that meet their margin (about 700 cells by the reading of
   review row Q12), and the chains are stitched by location rather than by clock gate; neither was
   changed.
