@@ -331,9 +331,12 @@ Contents
 Main figures
 ============
 
-Releases 1.2.1's and 1.4.1's figures come from sign-off runs of each level under the release bars on
-the working build of commit 0b033c8 (run record "Tops: ECO 3"): SIGNOFF PASS at ``rce_slice`` and
-``rce_slice_1ghz`` (29 checks passed each), ``rce_top_eco3`` (31 passed, goals and record included) and ``rce_top_1ghz_eco3`` (31 passed), with every own check on both ECO'd tops passed.
+Releases 1.2.1's and 1.4.1's figures come from ``make release`` on a clean clone of commit 0319bf0
+(run record "Releases 1.2.1 and 1.4.1"), which rebuilt the layouts of releases 1.2, 1.3 and 1.4
+against their checksums, built both ECO'd tops on them, gave SIGNOFF PASS under the release bars at
+``rce_slice`` and ``rce_slice_1ghz`` (29 checks passed each) and at ``rce_top_eco3`` and
+``rce_top_1ghz_eco3`` (31 passed each, goals and record included), and passed every own check on both
+ECO'd tops, in 4 h 2 min.
 The 1 GHz top holds +13.53 ps alone at FF (1.4: +13.43 ps) and +69.19 ps setup alone at SS (1.4: +69.20 ps),
 and its flat timing is release 1.4's (+57.3 ps setup at SS, +13.5 ps hold at FF). The 900 MHz top holds
 +11.15 ps alone (1.2: +11.15 ps) and +116.64 ps setup (1.2: +117.15 ps), and +118.3 ps and +11.9 ps flat. The

@@ -145,8 +145,8 @@ top was then signed off whole under the release bars::
     figures: ... power_mw=124.61 period_ns=1 setup_slack_ns=0.069189 hold_slack_ns=0.013532
     figures: ... power_mw=112.07 period_ns=1.111 setup_slack_ns=0.11664 hold_slack_ns=0.011152
 
-These runs were made on the working build, from the committed scripts, one whole run at a time; a
-``make release`` on a clean clone was not run for releases 1.2.1 and 1.4.1. Every own check of
+These runs were made on the working build, from the committed scripts, one whole run at a time. The
+release run on a clean clone is recorded in "Releases 1.2.1 and 1.4.1". Every own check of
 ``ECO3_OWN_CHECKS`` and ``ECO3G_OWN_CHECKS`` passed on the final layouts, run one target at a time
 rather than by ``make eco3-signoff``. The four-state reset check judges these tops from the sixth edge
 after release rather than the fifth, because the first known ``clk_axi`` edge comes one edge later than

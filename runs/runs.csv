@@ -66,3 +66,5 @@ eco3g_first_divider,rce_top_1ghz_eco3,"final + partial sign-off and record, firs
 eco3_first_divider,rce_top_eco3,"final + partial sign-off, first divider change: 6 cells added (OA21, AND3, four slew buffers), 13 nets",0.1166,0.0,0.0112,,0,2819.0,runs/rce_top_eco3.rst
 eco3g_final,rce_top_1ghz_eco3,"final + sign-off under the release bars (working build of 0b033c8, 64 min): SIGNOFF PASS, 31 passed; 4 spares used and one gate input moved, 16 nets rerouted of 16, no cell added, moved, resized or removed; only M2-M7 and V1-V6 changed",0.0692,0.0,0.0135,,0,2796.0,runs/rce_top_eco3.rst
 eco3_final,rce_top_eco3,"final + sign-off under the release bars (working build of 0b033c8, 60 min): SIGNOFF PASS, 31 passed; 5 cells added (AND3 and four slew buffers), one gate input moved, 11 nets rerouted of 11 (one untouched net moved by the router)",0.1166,0.0,0.0112,,0,2819.0,runs/rce_top_eco3.rst
+release_1_4_1_stopped,rce_slice and rce_top_eco3,"make release on a clean clone of a07d1ad outside the project's usual parent folder, stopped during its second sign-off run: the lock check had no locked copy to compare there and was not applicable",,,,,,,runs/release_1_4_1.rst
+release_1_4_1,"rce_slice, rce_top_eco3, rce_slice_1ghz and rce_top_1ghz_eco3","make release on a clean clone of 0319bf0 (4 h 2 min): SIGNOFF PASS at all four under --release, goals met (11 nets of 11 at 900 MHz, 16 of 16 at 1 GHz); releases 1.2, 1.3 and 1.4 layouts equal to their checksums; ECO'd tops byte-identical to the recorded build; every own check on both ECO'd tops passed",0.1475 slice / 0.1166 top / 0.0570 slice 1 GHz / 0.0692 top 1 GHz,0.0,0.0116 / 0.0112 / 0.0132 / 0.0135,,0,2787.0 slice / 2819.0 top / 2816.3 slice 1 GHz / 2796.0 top 1 GHz,runs/release_1_4_1.rst

@@ -9,10 +9,11 @@ macros, in two speed grades: 900 MHz (releases 1.2 and 1.2.1) and 1.0 GHz (relea
 
 ![routed top of release 1.3, whose metal releases 1.4 and 1.4.1 change](doc/images/rce_top_1ghz_routed.png)
 
-**Status: releases 1.2.1 (900 MHz) and 1.4.1 (1 GHz) are not signed off.** Sign-off is one `make
-release` on a clean clone that rebuilds every level to GDS, gives SIGNOFF PASS at each and passes every
-own check, and no such run of these releases has passed yet. Release 1.4 (1 GHz) and release 1.2
-(900 MHz) are signed off.
+**Status: releases 1.2.1 (900 MHz) and 1.4.1 (1 GHz), signed off at both levels by `make release` on
+a clean clone of commit 0319bf0.** The run rebuilt every level to GDS from an empty build folder, gave
+SIGNOFF PASS under the release bars at `rce_slice`, `rce_top_eco3`, `rce_slice_1ghz` and
+`rce_top_1ghz_eco3`, and passed every own check on both ECO'd tops (run record "Releases 1.2.1 and
+1.4.1").
 
 Releases 1.2.1 and 1.4.1 are releases 1.2 and 1.4 with ECO 3, which mends two faults of the spine. In a
 joint reset `axi_clk` had no edges, so a response that the master held stayed valid through the reset
@@ -37,8 +38,7 @@ notes say what changed and why.
 ## Releases 1.2.1 and 1.4.1 against 1.2 and 1.4
 
 Sign-off figures of the ECO'd tops alone against the tops they start from, flat timing and the
-project's own checks. Releases 1.2.1's and 1.4.1's figures come from the sign-off runs of each level under the release bars on the working build of commit 0b033c8 (run record "Tops: ECO 3"),
-releases 1.2's and 1.4's from their release runs.
+project's own checks, each from its release's `make release` run.
 
 | figure | 1.2 | 1.2.1 | 1.4 | 1.4.1 |
 |---|---|---|---|---|
